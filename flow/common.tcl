@@ -47,9 +47,12 @@ proc load_stage {odb} {
 # CELL CHOICES
 set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-set fill_cells {
-  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Rows mix three threshold flavours, and each gap takes a filler of its neighbours' flavour
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
 }
 
 # ROUTING LAYERS

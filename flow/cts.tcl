@@ -6,7 +6,7 @@ set_dont_use $dont_use_cells
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops.
-# They are taken off here and hung on the register tree's nearest leaf once it is built.
+# They are taken off here and hung on the register tree once it is built.
 set sram_clocks {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory"]] {
   if {[get_property $pin is_clock]} {

@@ -4,12 +4,6 @@ set ::clock_tree_built 1
 load_stage $pnr_dir/4_route.odb
 set_layers
 
-# SUPPLY CHECK
-# Every cell, tap and macro pin must reach the grid
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $pnr_dir/reports/5_final_$net.grid.rpt
-}
-
 # VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $pnr_dir/5_final.odb
@@ -17,8 +11,15 @@ write_def $pnr_dir/5_final.def
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $pnr_dir/5_final.v
 write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$fill_cells] $pnr_dir/5_final_power.v
 
+# SUPPLY CHECK
+# Every cell, tap and macro pin must reach the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $pnr_dir/reports/5_final_$net.grid.rpt
+}
+
 # PARASITICS
 # ASAP7 has one extraction rule set; each corner reads the SPEF again, or fast-corner hold comes out wrong.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $pnr_dir/5_final.spef
 foreach corner {slow fast} {

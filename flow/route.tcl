@@ -13,24 +13,25 @@ estimate_parasitics -global_routing
 report_stage 4_groute
 
 # REPAIR ON ROUTED ESTIMATES
-# Electrical and hold repair only, for the reason given in the clock tree stage
+# Electrical and hold repair only, for the reason given in the clock tree stage. The global route is
+# brought up to date for the nets that repair changes.
+global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -allow_setup_violations
 detailed_placement
-check_placement
-global_route -start_incremental
 global_route -end_incremental
+check_placement
 
 # FILL
 # Filler and decap cells go in before detailed routing, so that the router sees them.
 filler_placement $fill_cells
 global_connect
 check_placement
+write_db $pnr_dir/4_1_groute.odb
 
 # DETAILED ROUTE
+# Signal layers come from set_routing_layers, M2 to M7; pins on M1 are reached by the router's access vias.
 detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
   -output_drc $pnr_dir/reports/4_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

@@ -137,12 +137,13 @@ with open(chain_file, "w") as out:
     for index, (domain, order) in enumerate(chains):
         previous = port_net(f"scan_in[{index}]")
         for position, inst in enumerate(order):
+            name = inst.getName().replace("\\", "")
             inst.findITerm("SI").connect(previous)
             previous = inst.findITerm("QN").getNet()
             if previous is None:
-                previous = odb.dbNet_create(block, inst.getName().replace("\\", "") + "_scan_q")
+                previous = odb.dbNet_create(block, name + "_scan_q")
                 inst.findITerm("QN").connect(previous)
-            out.write(f"{index} {position} {inst.getName()}\n")
+            out.write(f"{index} {position} {name}\n")
         scan_out = block.findBTerm(f"scan_out[{index}]")
         old = scan_out.getNet()
         scan_out.disconnect()
