@@ -41,6 +41,10 @@ if {$mode eq "func"} {
 } else {
   # The flow times functional paths with clock gates and reset synchronizers in use
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en is held in both sign-off modes and changes only between shift bursts, so its
+  # fan-out is bounded by the shift period here. Timed at the core clock, repair would size
+  # its tree for paths that never run at that rate.
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -20,6 +20,7 @@ module bank_control #(
   // CORE REQUESTS
   input  logic [CORES-1:0]        load_request,
   input  logic [CORES-1:0]        store_request,
+  input  logic [CORES-1:0]        core_wake,        // registered superset of the requests
   input  logic [CORES-1:0][7:0]   request_row,
   input  logic [CORES-1:0][63:0]  request_data,
   output logic [CORES-1:0]        load_grant,
@@ -65,7 +66,7 @@ module bank_control #(
 
   // BANK CLOCK
   // Enabled from registered state of the cores, header ingress and this bank.
-  assign bank_active = header_write | payload_write | (|load_request) | (|store_request) | ~queue_empty | load_pending | load_turn;
+  assign bank_active = header_write | payload_write | (|core_wake) | ~queue_empty | load_pending | load_turn;
 
   clock_gate u_bank_gate (
     .clk_in    (clk),

@@ -17,6 +17,7 @@ module core_port (
   // BANK ACCESS
   output logic [7:0]  load_request,   // one-hot bank of a waiting scratchpad load
   output logic [7:0]  store_request,  // one-hot bank of a waiting scratchpad store
+  output logic [7:0]  bank_wake,      // banks that a request may reach in this cycle
   output logic [7:0]  request_row,
   output logic [63:0] request_data,
   input  logic [7:0]  load_grant,     // from each bank
@@ -85,6 +86,7 @@ module core_port (
   logic              release_go;
   logic              issue;
   logic [8:0]        stage2_select;
+  logic [7:0]        wake_next;
   logic [63:0]       control_next;
 
   // REQUEST SKID
@@ -174,6 +176,30 @@ module core_port (
   assign store_request = (head_valid & head_write & scratchpad) ? bank_select : 8'd0;
   assign request_row = head_address[10:3];
   assign request_data = head_data;
+
+  // BANK WAKE
+  // The bank unit gates sit high in the tree, so their enables must come from registers. A request
+  // in the next cycle is either an entry valid now or one accepted now, so waking the banks of both
+  // covers it, at the cost of a spare bank cycle after an issue.
+  always_comb begin
+    wake_next = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (entry_valid[i] & ~entry_address[i][11]) begin
+        wake_next[entry_address[i][2:0]] = 1'b1;
+      end
+    end
+    if (accept & ~core_req_addr[11]) begin
+      wake_next[core_req_addr[2:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_wake <= '0;
+    end else begin
+      bank_wake <= wake_next;
+    end
+  end
 
   // ISSUE
   // A control load holds its word in one register until the crossbar reads it

@@ -182,6 +182,8 @@ module kochia_spl #(
   logic [7:0][7:0]     store_request_by_core;
   logic [7:0][7:0]     load_request_by_bank;   // [bank][core]
   logic [7:0][7:0]     store_request_by_bank;
+  logic [7:0][7:0]     bank_wake_by_core;      // [core][bank]
+  logic [7:0][7:0]     bank_wake_by_bank;      // [bank][core]
   logic [7:0][7:0]     load_grant_by_bank;     // [bank][core]
   logic [7:0][7:0]     store_grant_by_bank;
   logic [7:0][7:0]     load_grant_by_core;     // [core][bank]
@@ -473,6 +475,7 @@ module kochia_spl #(
       .core_rsp_data    (core_rsp_data[64*c +: 64]),
       .load_request     (load_request_by_core[c]),
       .store_request    (store_request_by_core[c]),
+      .bank_wake        (bank_wake_by_core[c]),
       .request_row      (request_row[c]),
       .request_data     (request_data[c]),
       .load_grant       (load_grant_by_core[c]),
@@ -496,6 +499,7 @@ module kochia_spl #(
     for (genvar b = 0; b < 8; b++) begin : g_bank_wire
       assign load_request_by_bank[b][c] = load_request_by_core[c][b];
       assign store_request_by_bank[b][c] = store_request_by_core[c][b];
+      assign bank_wake_by_bank[b][c] = bank_wake_by_core[c][b];
       assign load_grant_by_core[c][b] = load_grant_by_bank[b][c];
       assign store_grant_by_core[c][b] = store_grant_by_bank[b][c];
     end
@@ -522,6 +526,7 @@ module kochia_spl #(
       .payload_grant     (pay_wr_grant),
       .load_request      (load_request_by_bank[b]),
       .store_request     (store_request_by_bank[b]),
+      .core_wake         (bank_wake_by_bank[b]),
       .request_row       (request_row),
       .request_data      (request_data),
       .load_grant        (load_grant_by_bank[b]),
