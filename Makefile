@@ -6,13 +6,14 @@ include flow/lib.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/ci.mk
+include flow/views.mk
 include checks.mk
 include model/model.mk
 
 SIGNOFF := signoff run signoff/kochia_spl.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench signoff clean
+.PHONY: all ci bench signoff signoff-checks clean
 
 all: pnr-place
 
@@ -24,6 +25,25 @@ ci:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# SIGN-OFF
+# The whole flow to GDS and the hand-off views, then the sign-off command in both modes and the
+# project's own checks on the final netlist. Both parts run even when the first fails.
+SIGNOFF_THREADS ?= 8
+
+signoff: views
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks:
+	$(MAKE) --no-print-directory checks \
+	  CHECKS_NETLIST=$(PNR_DIR)/5_final.v \
+	  SCAN_DESIGN=$(PNR_DIR)/5_final.v \
+	  LAYOUT_DATABASE=$(PNR_DIR)/5_final.odb \
+	  LAYOUT_SPEF=$(PNR_DIR)/5_final.spef \
+	  POWER_SPEF=$(PNR_DIR)/5_final.spef
 
 clean:
 	rm -rf build/*

@@ -461,7 +461,9 @@ with 5% OCV and a setup uncertainty of 33 ps on ``clk`` and 75 ps on ``hclk``. H
 Clock gates sit at two levels. The idle power target needs gates high in the tree, and a late port cannot drive them.
 
 - Unit gates high in the tree take their enable from registered activity state, one cycle ahead of the work. No gate
-  high in the tree takes its enable from a port.
+  high in the tree takes its enable from a port. A bank's gate is woken by each core port's ``bank_wake`` register,
+  which holds the banks of the port's valid entries and of the request it accepts in that cycle. This is a superset
+  of the next cycle's requests, and it costs one spare bank cycle after the last request issues.
 - Leaf gates sit beside wide registers (store queue entries, event head registers, snapshot words) and are enabled
   by the register's load condition.
 - The port-facing capture registers (core request register, header beat skid, R beat skid) sit behind leaf gates
