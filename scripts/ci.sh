@@ -35,7 +35,7 @@ signoff_step() {
 }
 
 # FUNCTION
-step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step model-test python3 -m pytest -q -p no:cacheprovider model/test_kochia_model.py
 
 # FLOW THROUGH GLOBAL PLACEMENT
