@@ -17,6 +17,29 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory"]] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
+# GATE SIZES
+# A gate drives the subtree below it, and its clock pin sits that much earlier than the flops. The kit's
+# ICGx1 took 120 ps into two tree buffers, so gates with a larger fan-out get stronger cells.
+set block [ord::get_db_block]
+set resized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^ICGx1_ASAP7_75t_} [$master getName]]} {
+    continue
+  }
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$sinks > 32} {
+    set size ICGx4_ASAP7_75t_L
+  } elseif {$sinks > 8} {
+    set size ICGx2_ASAP7_75t_L
+  } else {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  incr resized
+}
+puts "Clock gates resized: $resized"
+
 # CLOCK TREE
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -25,66 +48,103 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside the driver of the nearest leaf net of its clock that feeds
-# flops directly. Its wire then loads that buffer alone, so the flops on the leaf keep their arrival.
-proc register_leaf_nets {root} {
-  set leaves {}
+# The SRAM views want 50 ps of hold on every input, and their inputs come from flops a few cells away.
+# Each SRAM therefore hangs, through a buffer of its own, on the register-tree net within reach whose
+# arrival is closest to 80 ps before the mean flop arrival. Its own buffer and wire take about 30 ps of
+# that, and its read data leave earlier too.
+proc register_tree_nets {root} {
+  set nets {}
   set pending [list $root]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set registers 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[regexp {^(BUF|CKINV|INV)} $master]} {
-        foreach output [$inst getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV)} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        set registers 1
       }
     }
-    if {$registers} {
-      lappend leaves $net
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return $leaves
+  return ""
 }
 
 proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    return [[$driver getInst] getLocation]
   }
   foreach bterm [$net getBTerms] {
     return [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
   }
 }
 
-set block [ord::get_db_block]
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+set flop_arrivals {}
+foreach cell [get_cells *] {
+  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    lappend flop_arrivals [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set tap_target [expr {$mean_arrival - 80.0}]
+set reach [ord::microns_to_dbu 60]
+puts [format "Mean flop clock arrival %.1f ps, SRAM tap target %.1f ps" $mean_arrival $tap_target]
+
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_nets [dict create]
+set tree_nets [dict create]
 foreach entry $sram_clocks {
   lassign $entry iterm root
   set macro [$iterm getInst]
   if {![dict exists $sram_nets [$macro getName]]} {
+    if {![dict exists $tree_nets [$root getName]]} {
+      dict set tree_nets [$root getName] [register_tree_nets $root]
+    }
     lassign [$iterm getAvgXY] found x y
-    set best $root
-    set best_distance 1e12
-    foreach leaf [register_leaf_nets $root] {
-      lassign [driver_location $leaf] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+    set best ""
+    set best_error 1e12
+    set nearest $root
+    set nearest_distance 1e12
+    foreach net [dict get $tree_nets [$root getName]] {
+      lassign [driver_location $net] net_x net_y
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
       }
+      set error [expr {abs([net_arrival $net] - $tap_target)}]
+      if {$distance <= $reach && $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      set best $nearest
     }
     set number [dict size $sram_nets]
     set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$number]
@@ -95,8 +155,9 @@ foreach entry $sram_clocks {
     $buffer setLocation {*}[driver_location $best]
     $buffer setPlacementStatus PLACED
     dict set sram_nets [$macro getName] $net
-    puts [format "  %-50s from %-30s %6.1f um away" [$macro getName] [$best getName] \
-      [ord::dbu_to_microns $best_distance]]
+    lassign [driver_location $best] net_x net_y
+    puts [format "  %-50s from %-34s %6.1f ps %6.1f um away" [$macro getName] [$best getName] \
+      [net_arrival $best] [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]]
   }
   $iterm connect [dict get $sram_nets [$macro getName]]
 }
@@ -114,12 +175,13 @@ read_constraints
 estimate_parasitics -placement
 report_stage 3_cts_built
 
-# HOLD REPAIR
-# Hold is repaired against FF, with the SRAM views' 50 ps of hold on every input. Setup is not repaired
-# here: its worst endpoints are clock gate enables whose logic is longer than the cycle and scan enable
-# paths held to the crossing bound, which no resizing mends, and repair spent minutes an iteration on them.
-# For the same reason hold repair may not weigh setup: checking it, the repair made no progress in 20 minutes.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -allow_setup_violations
+# SETUP AND HOLD REPAIR
+# Setup at SS first, then hold at FF, then setup again for what the hold buffers cost. Hold repair that
+# weighs setup made no progress in 20 minutes on 7,800 endpoints, so it may ignore setup here.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement
 estimate_parasitics -placement

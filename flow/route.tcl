@@ -13,11 +13,11 @@ estimate_parasitics -global_routing
 report_stage 4_groute
 
 # REPAIR ON ROUTED ESTIMATES
-# Electrical and hold repair only, for the reason given in the clock tree stage. The global route is
-# brought up to date for the nets that repair changes.
+# The global route is brought up to date for the nets that repair changes.
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -allow_setup_violations
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental
 check_placement
