@@ -52,3 +52,12 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 
      - 
      - 15,598
+   * - `R05 <r05_clock_tree.rst>`_
+     - fe38315
+     - clock tree with setup and hold repair
+     - -87.9
+     - -365
+     - -8.6
+     - 
+     - 
+     - 16,644

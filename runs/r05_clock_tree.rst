@@ -1,0 +1,88 @@
+R05 Clock tree with registered bank wake and repair
+==================================================
+
+R04 left three groups of setup misses after the trial tree and no setup repair. This run changed the RTL for the
+first group, the flow mode's SDC for the third, and the clock tree stage (``flow/cts.tcl``) for the gate sizes, the
+SRAM clock taps and the repair. It started from a new synthesis and placement of commit 5d539aa, and the stage
+script is that of fe38315.
+
+Changes
+-------
+
+- Each core port registers ``bank_wake``, the banks of its valid entries and of the request it accepts in that
+  cycle, and the bank unit gate takes its enable from these registers, the header and payload masks and its own
+  state. Before, the enable was built through the skid's head multiplexer and the bank decode of all eight cores.
+- In the flow mode ``scan_en`` is bounded by the shift period, since it is held in both sign-off modes.
+- Gates with more than 8 sinks get ICGx2 and with more than 32 ICGx4. In R04 the bank gate's ICGx1 took 120 ps to
+  drive its two tree buffers.
+- Each SRAM hangs, through a buffer of its own, on the register-tree net within 60 um whose arrival is nearest
+  80 ps before the mean flop arrival. In R04 it hung on the nearest leaf, which put its clock after the flops that
+  drive its inputs.
+- Setup is repaired at SS after the tree, then hold at FF with a 10 ps margin, then setup again.
+
+Results
+-------
+
+From ``3_cts.log``::
+
+    Clock gates resized: 164
+    Mean flop clock arrival 482.2 ps, SRAM tap target 402.2 ps
+      g_bank\[3\].u_bank_memory.u_macro   from clknet_1_0_0_clk_regs   404.9 ps   30.2 um away
+    3_cts_built timing, setup at SS and hold at FF (ps):
+    worst slack max -276.53
+    worst slack min -101.86
+    [INFO RSZ-0032] Inserted 13406 hold buffers.
+    3_cts timing, setup at SS and hold at FF (ps):
+    worst slack max -87.86
+    tns max -365.48
+    worst slack min -8.58
+    Design area 16644 um^2 52% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R04, trial tree
+     - R05, after the tree
+     - R05, after repair
+   * - setup WNS (ps)
+     - -379.9
+     - -276.5
+     - -87.9
+   * - setup TNS (ps)
+     - -132,949
+     - -61,577
+     - -365
+   * - hold WNS (ps)
+     - -199.8
+     - -101.9
+     - -8.6
+   * - mean flop clock arrival (ps)
+     - about 600
+     - 482
+     - 
+   * - cell area (um2)
+     - 15,598
+     - 15,662
+     - 16,644
+
+The bank gate enables no longer appear among the misses. Right after the tree the worst paths ran from the reset
+synchronizer to the unit gates' force inputs (-276 ps), since the gates' clock pins sit about 300 ps ahead of the
+flops. Setup repair rebuilt that fan-out and cleared them.
+
+Open after this run
+-------------------
+
+- Seven endpoints still miss setup, all port-facing leaf gates: ``core_req_valid`` into the core ports' entry gates
+  (-88 ps worst) and ``hdr_tvalid`` into the header's first-beat gate. Each gate's clock pin sits about 155 ps
+  before the mean arrival that the port budget counts from, and the enable is built from the port valid, the
+  registered ready and the write pointer in three cells with a long wire from the north edge. Moving every gate to
+  the median of its sinks was tried on the same database and changed these paths by less than 3 ps, so the fix
+  lies in the enable logic, for example a registered per-entry ready so that only one cell remains after the port.
+- Hold repair inserted 13,406 buffers, against about 4,000 in the plan. Most hold misses were input ports, whose
+  minimum delay of 0 counts from the mean arrival while their capture flops sit behind gates up to 90 ps later,
+  and the SRAM inputs.
+- Hold repair that weighs setup made no progress in 20 minutes on 7,800 endpoints and was stopped, so this run
+  lets hold repair ignore setup and repairs setup once more afterwards.
+
+Nothing of this stage was checked by sign-off.
