@@ -660,6 +660,14 @@ choice waits for that synthesis. If no depth comes within about one step of 50,0
 corrected, and the function is neither padded nor cut. The limits file holds a cell ceiling of 100,000, twice the
 planned size, because synthesis settings alone move ASAP7 cell counts by half or more.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d539aa, whose last change registered the bank wake in the core ports after the trial
+clock tree (run R04). From then on an RTL change needs a reason from a report, a review finding or a failing test,
+and the commit names it. The one change that the runs ask for so far is listed in the README as open: the
+port-facing entry gates of the core ports miss their enable setup by up to 88 ps after the clock tree (run R05).
+
 Protocol models
 ---------------
 
