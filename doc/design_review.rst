@@ -123,15 +123,16 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
      - The 512 read-data bits run east-west on M6 over the bank row. Band heights come from wire counts at trial
        placement.
      - trial placement (congestion map and overflow in its run record)
-     - done in R02: no overflow at trial global route, channels the hottest part
+     - done in R02: no overflow at trial global route, channels the hottest part; no overflow at global route after
+       the clock tree (R05 database)
    * - DR-14
      - Unit gates woken from registered state miss the first transfer after idle. A header beat or core request taken
        while ready is high lands on flops that get no edge.
      - serious
      - Port-facing capture registers sit behind leaf gates enabled by valid and the registered ready, on a branch
        that is not gated higher up.
-     - ``idle``
-     - passes, bench at dd945d9
+     - ``idle``, clock tree run R05
+     - passes, bench at 5d539aa; the entry-gate enables miss setup by up to 88 ps after the tree (R05), open
    * - DR-15
      - A crossing limit of 1.111 ns in the limits file had no requirement behind it and capped every crossing bound
        at one core period.

@@ -13,11 +13,11 @@ estimate_parasitics -global_routing
 report_stage 4_groute
 
 # REPAIR ON ROUTED ESTIMATES
-# The global route is brought up to date for the nets that repair changes.
+# Electrical repair only. Timing is left to the clock tree stage and the ECO on the routed database:
+# with the route kept up to date, setup repair against 581 endpoints and hold repair against 2,081
+# each made no progress in 15 minutes here.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -30,6 +30,8 @@ check_placement
 write_db $pnr_dir/4_1_groute.odb
 
 # DETAILED ROUTE
+# The router scales with threads, and its result repeats only at a fixed count
+set_thread_count 12
 # Signal layers come from set_routing_layers, M2 to M7; pins on M1 are reached by the router's access vias.
 detailed_route \
   -output_drc $pnr_dir/reports/4_route_drc.rpt \

@@ -14,20 +14,20 @@ the plan's review with the runs that cover them `doc/design_review.rst`. Run rec
 
 ## Status
 
-**The block is not signed off.** The flow has reached placement with a trial global route (run R02). The clock tree,
-detailed routing, GDS and a whole sign-off run are still open, and every check that needs them stands in
-`signoff/pending`. The RTL is not frozen.
+**The block is not signed off.** The flow has reached the clock tree with setup and hold repair (run R05), and the
+routing stage is the next run. Detailed routing, GDS, the hand-off views and a whole sign-off run are still open, and
+every check that needs them stands in `signoff/pending`. The RTL is frozen at commit 5d539aa.
 
-This README describes commit e0fcb2e. Its figures come from the runs named in each row, whose records in `runs/` give
-their commits. `make ci` passed on a clean clone of commit 4429229 in 29 minutes (5 passed, 0 failed). Figures that
-rest on the SRAM models are estimates.
+This README describes commit ROUTE_COMMIT. Its figures come from the runs named in each row, whose records in `runs/`
+give their commits. `make ci` passed on a clean clone of commit fe38315 in 26 minutes (5 passed, 0 failed), with
+coverage in its function step. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| header rate | at most 4.0 cycles a header (225 Mpps) | 4.00 | bench `workload`, commit dd945d9 |
+| header rate | at most 4.0 cycles a header (225 Mpps) | 4.00 | bench `workload`, commit 5d539aa |
 | load latency without conflict | within 5 cycles | 4 cycles | bench runs `idle`, `conflicts` |
-| setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -19.8 ps on global-route parasitics, +8.5 ps placed; after a trial clock tree -380 ps at the bank clock-gate enables (not closed, R04) | R02, R04 |
-| hold | at FF, 8 ps uncertainty | +3.6 ps before the clock tree | R02 |
+| setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -87.9 ps after the clock tree and repair, at seven port-facing gate enables (TNS -365 ps); -87.5 ps on global-route parasitics | R05 |
+| hold | at FF, 8 ps uncertainty | -8.6 ps after the clock tree, 13,406 hold buffers; -43.4 ps on global-route parasitics before repair | R05 |
 | synthesized logic cells | about 50,000 | 45,562 at STORE_DEPTH 6 | R01 |
 | SLVT share | at most 28% of cells | 7.4% after placement | R02, `scripts/vt_mix.py` |
 | flops behind clock gates | at least 90% | 98.8% | synthesized netlist, `scripts/clock_gating.py` |
@@ -35,17 +35,27 @@ rest on the SRAM models are estimates.
 | quarter-load standard-cell power | at most 40% of full load | 30.5% (estimate, no parasitics) | synthesized netlist, `make power` |
 | SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | synthesized netlist, `make sram-idle` |
 | outline | about 1.6:1 at 54% starting utilization | 229 x 145 um, 1.60:1, 54% counting macro halos (46% without) | R02 |
-| routing overflow | none | 0 at trial global route | R02 |
+| routing overflow | none | 0 at global route after the clock tree | R05 database, routing stage |
 | static IR drop | at most 2.4% at the workload's power | not run | |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | `signoff --only mutants`, commit dd945d9 |
-| coverage | 90% of lines and branches | 99.5% and 99.1% | `signoff --only coverage`, commit dd945d9 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | `make ci`, commit fe38315 |
+| coverage | 90% of lines and branches | 99.5% and 99.1% | `signoff --only coverage`, commit 5d539aa |
 
 Closed: the specification, interface and review table; the protocol models (`make model`); the full RTL with
-STORE_DEPTH 6; the testbench with all eleven runs passing `signoff run --only lock,design,bench`, mutants and
-coverage; placement of the full design on the planned floorplan within 2% of the period.
+STORE_DEPTH 6, frozen; the testbench with all eleven runs passing `signoff run --only lock,design,bench`, mutants and
+coverage, all in CI; placement of the full design on the planned floorplan; a clock tree from the data flow, with
+gates sized by fan-out, SRAMs hung on the register tree by arrival and the bank gates woken from registers.
 
-Open: the clock tree and its clock-gate enable timing, detailed routing, GDS, the hand-off views, power and IR drop on
-the layout, and a whole sign-off run. Each is listed in `signoff/pending`.
+Open:
+
+- Setup at the core ports' entry gates and the header's first-beat gate, up to 88 ps short after the tree. The gate's
+  clock pin sits about 155 ps before the mean arrival that the port budget counts from, and three cells build its
+  enable from the port valid. The fix is an RTL change after the freeze, a registered per-entry ready, for which
+  R05 gives the reason.
+- 13,406 hold buffers after the tree, mostly on input ports held against the mean arrival and on SRAM inputs. The
+  kit's delay cells (HB1xp67 to HB4xp67) are still excluded by the flow's dont-use pattern `*xp*`, and freeing them for
+  hold repair is the next step.
+- Detailed routing, GDS, the hand-off views (`make views`), power and IR drop on the layout, and a whole sign-off run
+  (`make signoff`). Each is listed in `signoff/pending`.
 
 ## Building
 
@@ -55,9 +65,11 @@ The protocol models need Debian's `rumur` package.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants on the RTL, the reference model's test, the flow through global placement with its checks, the early sign-off and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL, the reference model's test, the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/kochia_spl.v` |
 | `make pnr-place` | floorplan, power grid, pins, scan and placement |
+| `make views` | the hand-off views from the final database: GDS, netlist, SPEF, LEF, Liberty for SS and FF, SDC |
+| `make signoff` | everything to GDS and the views, then `signoff run` in both modes and `make checks` on the final netlist, outside CI |
 | `make model` | the Murphi protocol models, outside CI |
 | `make checks` | the project's own checks on a netlist: four-state reset, Vt mix, clock gating, SRAM enables, power, scan shift |
 
