@@ -85,4 +85,24 @@ Open after this run
 - Hold repair that weighs setup made no progress in 20 minutes on 7,800 endpoints and was stopped, so this run
   lets hold repair ignore setup and repairs setup once more afterwards.
 
+Project checks on this netlist
+------------------------------
+
+The project's checks were run on a netlist written from ``3_cts.odb`` (tap and fill cells removed), with the chain
+file of the same placement. No parasitics were read, so the power figures count pin capacitance only and are
+estimates, as are the SRAM shares::
+
+    CHECK scan_shift PASS 12 of 12 chains shift (10745 flops, longest 955)
+    CHECK vt_mix PASS 6.6% SLVT (limit 28%)
+    CHECK clock_gating PASS 98.3% of flops gated (limit 90%)
+    standard cells: idle 13.6% of full (limit 15%), quarter 36.4% of full (limit 40%)
+    CHECK power PASS idle 13.6% and quarter 36.4% of full-load standard-cell power (10.688 mW)
+    CHECK sram_idle PASS worst SRAM enabled in 0.00% of idle cycles (limit 2%, window 203-9091 ns)
+
+Idle power rose from 5.2% of full load on the synthesized netlist to 13.6% here. The ungated part of the tree now
+carries the delay buffers with which the tree builder balances the gated branches (up to 15 BUFx12 in a row ahead of
+the register tree), and these toggle in every cycle. With wire capacitance the idle share will rise further, so the
+idle target is at risk. A tree whose gated branches need less balancing, or balancing placed below the unit gates,
+is the next step for it.
+
 Nothing of this stage was checked by sign-off.
