@@ -29,11 +29,11 @@ coverage in its function step. Figures that rest on the SRAM models are estimate
 | setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -87.9 ps after the clock tree and repair, at seven port-facing gate enables (TNS -365 ps); -87.5 ps on global-route parasitics | R05 |
 | hold | at FF, 8 ps uncertainty | -8.6 ps after the clock tree, 13,406 hold buffers; -43.4 ps on global-route parasitics before repair | R05 |
 | synthesized logic cells | about 50,000 | 45,562 at STORE_DEPTH 6 | R01 |
-| SLVT share | at most 28% of cells | 7.4% after placement | R02, `scripts/vt_mix.py` |
-| flops behind clock gates | at least 90% | 98.8% | synthesized netlist, `scripts/clock_gating.py` |
-| idle standard-cell power | at most 15% of full load | 5.2% (estimate, no parasitics) | synthesized netlist, `make power` |
-| quarter-load standard-cell power | at most 40% of full load | 30.5% (estimate, no parasitics) | synthesized netlist, `make power` |
-| SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | synthesized netlist, `make sram-idle` |
+| SLVT share | at most 28% of cells | 6.6% after the clock tree | R05 netlist, `make vt-mix` |
+| flops behind clock gates | at least 90% | 98.3% | R05 netlist, `make clock-gating` |
+| idle standard-cell power | at most 15% of full load | 13.6% (estimate, no parasitics); 5.2% before the clock tree | R05 netlist, `make power` |
+| quarter-load standard-cell power | at most 40% of full load | 36.4% (estimate, no parasitics) | R05 netlist, `make power` |
+| SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | R05 netlist, `make sram-idle` |
 | outline | about 1.6:1 at 54% starting utilization | 229 x 145 um, 1.60:1, 54% counting macro halos (46% without) | R02 |
 | routing overflow | none | 0 at global route after the clock tree | R05 database, routing stage |
 | static IR drop | at most 2.4% at the workload's power | not run | |
@@ -54,6 +54,9 @@ Open:
 - 13,406 hold buffers after the tree, mostly on input ports held against the mean arrival and on SRAM inputs. The
   kit's delay cells (HB1xp67 to HB4xp67) are still excluded by the flow's dont-use pattern `*xp*`, and freeing them for
   hold repair is the next step.
+- Idle power after the clock tree is 13.6% of full load against the 15% limit, before wire capacitance. The
+  tree builder balances the gated branches with chains of delay buffers on the ungated trunk, which toggle in every
+  cycle (R05).
 - Detailed routing, GDS, the hand-off views (`make views`), power and IR drop on the layout, and a whole sign-off run
   (`make signoff`). Each is listed in `signoff/pending`.
 
