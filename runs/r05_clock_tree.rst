@@ -98,6 +98,8 @@ estimates, as are the SRAM shares::
     standard cells: idle 13.6% of full (limit 15%), quarter 36.4% of full (limit 40%)
     CHECK power PASS idle 13.6% and quarter 36.4% of full-load standard-cell power (10.688 mW)
     CHECK sram_idle PASS worst SRAM enabled in 0.00% of idle cycles (limit 2%, window 203-9091 ns)
+    CHECK utilization_skew PASS utilization 52.0%; clk skew 346 ps, insertion delay 427 to 625 ps; hclk skew 195 ps,
+      insertion delay 183 to 239 ps (SS corner, estimated parasitics, build/pnr/3_cts.odb)
 
 Idle power rose from 5.2% of full load on the synthesized netlist to 13.6% here. The ungated part of the tree now
 carries the delay buffers with which the tree builder balances the gated branches (up to 15 BUFx12 in a row ahead of
