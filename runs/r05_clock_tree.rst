@@ -101,6 +101,16 @@ estimates, as are the SRAM shares::
     CHECK utilization_skew PASS utilization 52.0%; clk skew 346 ps, insertion delay 427 to 625 ps; hclk skew 195 ps,
       insertion delay 183 to 239 ps (SS corner, estimated parasitics, build/pnr/3_cts.odb)
 
+The four-state reset simulation fails on this netlist, which it had not been run on before::
+
+    unknown: scan_out[4] is x at 18.348 ns (cycle 16, rst_n 0, hresetn 0)
+    CHECK four_state FAIL 1 control output bits unknown after reset
+
+Chain 4 ends on ``u_clock_crossing.u_status_source.held[37]_reg``, a status snapshot word, which has no reset by
+design. The stitching script orders each chain by location and so can end it on any flop. It should end each chain
+on a flop with a reset, so that every ``scan_out`` is known after reset. That change to ``flow/scan_stitch.py`` was
+not made in this run.
+
 Idle power rose from 5.2% of full load on the synthesized netlist to 13.6% here. The ungated part of the tree now
 carries the delay buffers with which the tree builder balances the gated branches (up to 15 BUFx12 in a row ahead of
 the register tree), and these toggle in every cycle. With wire capacitance the idle share will rise further, so the

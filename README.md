@@ -57,6 +57,8 @@ Open:
 - Idle power after the clock tree is 13.6% of full load against the 15% limit, before wire capacitance. The
   tree builder balances the gated branches with chains of delay buffers on the ungated trunk, which toggle in every
   cycle (R05).
+- The four-state reset simulation fails on the netlist after the tree: `scan_out[4]` is unknown after reset,
+  because chain 4 ends on an unreset snapshot word. The chains should end on flops with a reset (R05).
 - Detailed routing, GDS, the hand-off views (`make views`), power and IR drop on the layout, and a whole sign-off run
   (`make signoff`). Each is listed in `signoff/pending`.
 
