@@ -61,3 +61,12 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 
      - 
      - 16,644
+   * - `R06 <r06_first_detailed_route.rst>`_
+     - 11ba52f
+     - global route after the tree, first detailed-route pass (not finished)
+     - -87.5 (global route)
+     - -12,549
+     - -43.4
+     - 0
+     - 36,797 after the first pass
+     - 
