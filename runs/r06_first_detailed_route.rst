@@ -33,9 +33,10 @@ On 12 threads the first pass took 72 minutes and 13.5 CPU hours, with a peak of 
     elapsed time = 00:07:44, memory = 32809.85 (MB).
 
 The violation report is written only when the router ends, so the places and kinds of these violations were not
-seen. The count after a first pass says nothing yet about convergence. Judged from the congestion of R02, where the
-bank channels were the hottest part, and the 13,406 hold buffers of R05, many of which sit at the SRAM pins on the
-channels' left edges, the channels are the likely hot spots.
+seen. The count after a first pass says nothing yet about convergence. In R02 the bank channels were the hottest
+part of the congestion map. Of the hold buffers in the clock-tree database, 748 of 13,399 lie within 15 um west of a
+macro, on the side with its pins, so they are spread over the die rather than piled at the SRAMs. Where the
+violations lie is not known yet.
 
 Not run
 -------
