@@ -79,9 +79,11 @@ Open after this run
   registered ready and the write pointer in three cells with a long wire from the north edge. Moving every gate to
   the median of its sinks was tried on the same database and changed these paths by less than 3 ps, so the fix
   lies in the enable logic, for example a registered per-entry ready so that only one cell remains after the port.
-- Hold repair inserted 13,406 buffers, against about 4,000 in the plan. Most hold misses were input ports, whose
-  minimum delay of 0 counts from the mean arrival while their capture flops sit behind gates up to 90 ps later,
-  and the SRAM inputs.
+- Hold repair inserted 13,406 buffers, against about 4,000 in the plan. On a trial tree of the same database, before
+  the SRAM taps moved, 5,114 endpoints missed hold. The largest groups were registers fed from input ports (637 AXI
+  read-data and 263 header-beat bits), whose minimum delay of 0 counts from the mean arrival while their capture
+  flops sit behind gates up to 90 ps later, and SRAM inputs (698). The rest were spread over the design in groups
+  of a few dozen, from the skew between gated branches.
 - Hold repair that weighs setup made no progress in 20 minutes on 7,800 endpoints and was stopped, so this run
   lets hold repair ignore setup and repairs setup once more afterwards.
 

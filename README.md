@@ -51,7 +51,8 @@ Open:
   clock pin sits about 155 ps before the mean arrival that the port budget counts from, and three cells build its
   enable from the port valid. The fix is an RTL change after the freeze, a registered per-entry ready, for which
   R05 gives the reason.
-- 13,406 hold buffers after the tree, mostly on input ports held against the mean arrival and on SRAM inputs. The
+- 13,406 hold buffers after the tree. Their largest groups are registers fed from input ports, held against the
+  mean arrival, and SRAM inputs, and the rest come from skew between gated branches (R05). The
   kit's delay cells (HB1xp67 to HB4xp67) are still excluded by the flow's dont-use pattern `*xp*`, and freeing them for
   hold repair is the next step.
 - Idle power after the clock tree is 13.6% of full load against the 15% limit, before wire capacitance. The
