@@ -77,7 +77,7 @@ Open after this run
   (-88 ps worst) and ``hdr_tvalid`` into the header's first-beat gate. Each gate's clock pin sits about 155 ps
   before the mean arrival that the port budget counts from, and the enable is built from the port valid, the
   registered ready and the write pointer in three cells with a long wire from the north edge. Moving every gate to
-  the median of its sinks was tried on the same database and changed these paths by less than 3 ps, so the fix
+  the median of its sinks was tried on the same database before repair and changed these paths by less than 5 ps, so the fix
   lies in the enable logic, for example a registered per-entry ready so that only one cell remains after the port.
 - Hold repair inserted 13,406 buffers, against about 4,000 in the plan. On a trial tree of the same database, before
   the SRAM taps moved, 5,114 endpoints missed hold. The largest groups were registers fed from input ports (637 AXI
