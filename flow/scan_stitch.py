@@ -13,6 +13,8 @@ block = db.getChip().getBlock()
 chain_count = len([bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", bterm.getName())])
 chain_limit = int(os.environ["SCAN_CHAIN_LIMIT"])
 first_stage = re.compile(os.environ["SYNC_FIRST_STAGE"])
+# Registers without a reset: snapshot words, the BIST request edge register and synchronizer stages
+unreset = re.compile(r"(\.held\[\d+\]_reg|\.request_seen_reg|_sync\.(meta|q)_reg)$")
 
 
 def driver(net):
@@ -101,9 +103,15 @@ for domain in sorted(domains, key=lambda name: -len(domains[name])):
         west = sorted(band[:half], key=lambda inst: -centre(inst)[0])
         east = sorted(band[half:], key=lambda inst: centre(inst)[0])
         order = west + east
-        # A synchronizer's first stage may not drive a scan output
-        while first_stage.search(order[-1].getName().replace("\\", "")):
+        # A synchronizer's first stage may not drive a scan output, and every scan output must be known
+        # after reset, so no chain ends on a register without a reset
+        for turn in range(len(order)):
+            last = order[-1].getName().replace("\\", "")
+            if not first_stage.search(last) and not unreset.search(last):
+                break
             order.insert(0, order.pop())
+        else:
+            sys.exit(f"ERROR: chain {len(chains)} has no register with a reset to end on")
         chains.append((domain, order))
 
 # SCAN ENABLE TREE
