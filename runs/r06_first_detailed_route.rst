@@ -1,8 +1,10 @@
 R06 First detailed route (not finished)
 ======================================
 
-The clock-tree database of R05 went into the routing stage at commit 11ba52f. The session ended before detailed
-routing did, so this record has only the global route, the router's first pass and the start of its second.
+The clock-tree database of R05 went into the routing stage at commit 11ba52f. The run was stopped 8 minutes into
+the router's second pass, since at about 80 minutes a pass it could not finish in the time left, and its 34 GB were
+needed for the CI run of the next flow change. This record has only the global route, the router's first pass and
+the start of its second.
 
 Global route and repair
 -----------------------
