@@ -92,7 +92,8 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
      - The synchronized reset forces every clock gate on, at both levels, for at least two edges.
      - four-state reset simulation, signoff gatesim from random starts, ``reset_core``, ``reset_fabric``
      - four-state run passes on the RTL and the synthesized netlist and fails after the clock tree on ``scan_out[4]``,
-       whose chain ends on an unreset flop (R05); reset runs pass; gatesim not run yet
+       whose chain ended on an unreset flop (R05); chains now end on reset flops and a restitched placement passes;
+       reset runs pass; gatesim not run yet
    * - DR-10
      - An ``hclk`` reset alone sends a base and buffer size of zero to pulls already queued or accepted, which then
        read the wrong bytes with an OKAY response.

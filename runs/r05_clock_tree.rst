@@ -110,8 +110,12 @@ The four-state reset simulation fails on this netlist, which it had not been run
 
 Chain 4 ends on ``u_clock_crossing.u_status_source.held[37]_reg``, a status snapshot word, which has no reset by
 design. The stitching script orders each chain by location and so can end it on any flop. It should end each chain
-on a flop with a reset, so that every ``scan_out`` is known after reset. That change to ``flow/scan_stitch.py`` was
-not made in this run.
+on a flop with a reset, so that every ``scan_out`` is known after reset. Commit a22b20a makes that change in
+``flow/scan_stitch.py``. The global placement of this run, stitched again by it into a copy, passes::
+
+    CHECK four_state PASS 0 control output bits unknown after reset (2_2_scan.v of the restitched copy)
+
+The clock tree and routing of this run keep the old chains.
 
 Idle power rose from 5.2% of full load on the synthesized netlist to 13.6% here. The ungated part of the tree now
 carries the delay buffers with which the tree builder balances the gated branches (up to 15 BUFx12 in a row ahead of

@@ -59,7 +59,8 @@ Open:
   tree builder balances the gated branches with chains of delay buffers on the ungated trunk, which toggle in every
   cycle (R05).
 - The four-state reset simulation fails on the netlist after the tree: `scan_out[4]` is unknown after reset,
-  because chain 4 ends on an unreset snapshot word. The chains should end on flops with a reset (R05).
+  because chain 4 ended on an unreset snapshot word. Chains now end on flops with a reset, and a restitched copy of
+  the placement passes, but no later stage has been rebuilt from it (R05).
 - Detailed routing, GDS, the hand-off views (`make views`), power and IR drop on the layout, and a whole sign-off run
   (`make signoff`). Each is listed in `signoff/pending`.
 
