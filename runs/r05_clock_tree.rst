@@ -87,6 +87,10 @@ Open after this run
 - Hold repair that weighs setup made no progress in 20 minutes on 7,800 endpoints and was stopped, so this run
   lets hold repair ignore setup and repairs setup once more afterwards.
 
+.. image:: images/r05_cts.png
+   :width: 640
+   :alt: Layout after the clock tree and repair, drawn from a DEF written from 3_cts.odb
+
 Project checks on this netlist
 ------------------------------
 

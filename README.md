@@ -7,20 +7,20 @@ the core's event ring. Cores load headers through their own 64-bit ports and pul
 master into the same banks. Configuration sits on AHB-Lite at the fabric clock. The block is one flat ASAP7 design,
 `kochia_spl`, at 900 MHz, with about 51,000 synthesized cells and eleven SRAM macros.
 
-<img src="runs/images/r02_place.png" width="480" alt="Placed layout: bank row in the middle, core ports north, header ingress and payload engine south">
+<img src="runs/images/r05_cts.png" width="480" alt="Layout after the clock tree of run R05: bank row in the middle, core ports north, header ingress and payload engine south">
 
 The specification is `doc/specification.rst`, the port and register contract `doc/interface.rst`, and the findings of
 the plan's review with the runs that cover them `doc/design_review.rst`. Run records are in `runs/`.
 
 ## Status
 
-**The block is not signed off.** The flow has reached the clock tree with setup and hold repair (run R05), and the
-routing stage is the next run. Detailed routing, GDS, the hand-off views and a whole sign-off run are still open, and
-every check that needs them stands in `signoff/pending`. The RTL is frozen at commit 5d539aa.
+**The block is not signed off.** The flow has reached the clock tree with setup and hold repair (run R05), global
+route after it without overflow, and one pass of detailed routing with 36,797 violations (run R06, stopped in its
+second pass). GDS, the hand-off views and a whole sign-off run are still open, and every check that needs them stands
+in `signoff/pending`. The RTL is frozen at commit 5d539aa.
 
-This README describes commit ROUTE_COMMIT. Its figures come from the runs named in each row, whose records in `runs/`
-give their commits. `make ci` passed on a clean clone of commit fe38315 in 26 minutes (5 passed, 0 failed), with
-coverage in its function step. Figures that rest on the SRAM models are estimates.
+This README describes commit README_COMMIT. Its figures come from the runs named in each row, whose records in
+`runs/` give their commits. CI_LINE Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,8 @@ coverage in its function step. Figures that rest on the SRAM models are estimate
 | quarter-load standard-cell power | at most 40% of full load | 36.4% (estimate, no parasitics) | R05 netlist, `make power` |
 | SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | R05 netlist, `make sram-idle` |
 | outline | about 1.6:1 at 54% starting utilization | 229 x 145 um, 1.60:1, 54% counting macro halos (46% without) | R02 |
-| routing overflow | none | 0 at global route after the clock tree | R05 database, routing stage |
+| routing overflow | none | 0 at global route after the clock tree | R06 |
+| detailed-route violations | none | 36,797 after the first pass, not finished | R06 |
 | static IR drop | at most 2.4% at the workload's power | not run | |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | `make ci`, commit fe38315 |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | `signoff --only coverage`, commit 5d539aa |
@@ -61,8 +62,10 @@ Open:
 - The four-state reset simulation fails on the netlist after the tree: `scan_out[4]` is unknown after reset,
   because chain 4 ended on an unreset snapshot word. Chains now end on flops with a reset, and a restitched copy of
   the placement passes, but no later stage has been rebuilt from it (R05).
-- Detailed routing, GDS, the hand-off views (`make views`), power and IR drop on the layout, and a whole sign-off run
-  (`make signoff`). Each is listed in `signoff/pending`.
+- Detailed routing to the end (one pass took 72 minutes on 12 threads), the ECO for the last setup and hold misses,
+  GDS, the hand-off views (`make views`), power and IR drop on the layout, and a whole sign-off run (`make signoff`).
+  Each is listed in `signoff/pending`. `make signoff` and `make views` exist, but neither has run to its end; the
+  views script was tried once, on the clock-tree database without parasitics.
 
 ## Building
 
