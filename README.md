@@ -26,8 +26,8 @@ This README describes commit README_COMMIT. Its figures come from the runs named
 |---|---|---|---|
 | header rate | at most 4.0 cycles a header (225 Mpps) | 4.00 | bench `workload`, commit 5d539aa |
 | load latency without conflict | within 5 cycles | 4 cycles | bench runs `idle`, `conflicts` |
-| setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -87.9 ps after the clock tree and repair, at seven port-facing gate enables (TNS -365 ps); -87.5 ps on global-route parasitics | R05 |
-| hold | at FF, 8 ps uncertainty | -8.6 ps after the clock tree, 13,406 hold buffers; -43.4 ps on global-route parasitics before repair | R05 |
+| setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -87.9 ps after the clock tree and repair, at seven port-facing gate enables (TNS -365 ps); -87.5 ps on global-route parasitics | R05, R06 |
+| hold | at FF, 8 ps uncertainty | -8.6 ps after the clock tree, 13,406 hold buffers; -43.4 ps on global-route parasitics, not repaired there | R05, R06 |
 | synthesized logic cells | about 50,000 | 45,562 at STORE_DEPTH 6 | R01 |
 | SLVT share | at most 28% of cells | 6.6% after the clock tree | R05 netlist, `make vt-mix` |
 | flops behind clock gates | at least 90% | 98.3% | R05 netlist, `make clock-gating` |
