@@ -70,3 +70,12 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 0
      - 36,797 after the first pass
      - 
+   * - `R07 <r07_hold_delay_cells.rst>`_
+     - fe38315 and one added line
+     - clock tree, hold repair with delay cells (trial, not finished)
+     - -170.0 after hold repair
+     - -25,728
+     - +10.0 after hold repair
+     - 
+     - 
+     - 

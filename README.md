@@ -54,8 +54,8 @@ Open:
   R05 gives the reason.
 - 13,406 hold buffers after the tree. Their largest groups are registers fed from input ports, held against the
   mean arrival, and SRAM inputs, and the rest come from skew between gated branches (R05). The
-  kit's delay cells (HB1xp67 to HB4xp67) are still excluded by the flow's dont-use pattern `*xp*`, and freeing them for
-  hold repair is the next step.
+  kit's delay cells (HB1xp67 to HB4xp67) are excluded by the flow's dont-use pattern `*xp*`. A trial that allowed
+  them halved the hold cells to 7,084 but left 740 setup misses after hold repair instead of 64 (R07, not finished).
 - Idle power after the clock tree is 13.6% of full load against the 15% limit, before wire capacitance. The
   tree builder balances the gated branches with chains of delay buffers on the ungated trunk, which toggle in every
   cycle (R05).
