@@ -19,8 +19,9 @@ route after it without overflow, and one pass of detailed routing with 36,797 vi
 second pass). GDS, the hand-off views and a whole sign-off run are still open, and every check that needs them stands
 in `signoff/pending`. The RTL is frozen at commit 5d539aa.
 
-This README describes commit README_COMMIT. Its figures come from the runs named in each row, whose records in
-`runs/` give their commits. CI_LINE Figures that rest on the SRAM models are estimates.
+This README describes the RTL and flow of commit a22b20a. Its figures come from the runs named in each row, whose
+records in `runs/` give their commits. `make ci` passed on a clean clone of commit a22b20a in 31 minutes (5 passed,
+0 failed), with coverage in its function step. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,7 +39,7 @@ This README describes commit README_COMMIT. Its figures come from the runs named
 | routing overflow | none | 0 at global route after the clock tree | R06 |
 | detailed-route violations | none | 36,797 after the first pass, not finished | R06 |
 | static IR drop | at most 2.4% at the workload's power | not run | |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | `make ci`, commit fe38315 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | `make ci`, commit a22b20a |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | `signoff --only coverage`, commit 5d539aa |
 
 Closed: the specification, interface and review table; the protocol models (`make model`); the full RTL with
