@@ -20,7 +20,17 @@ report_stage 2_1_stitched
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports
+# Synthesis maps every constant to one TIEHI and one TIELO cell, which then drive loads across the die
+# (R08 and R09: 11.1 ns of slew at the reset synchronizers' set pins). Each load gets its own tie cell, beside it.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $port
+}
+# The flow mode holds test_mode by case analysis, so electrical repair did not see its net (R08 and R09:
+# 3.4 ns at the clock gates' SE pins). test_mode is a static port: lifting the case analysis for this repair
+# changes no timing that it sees beyond the slew and load of that net, and the value is set again after it.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # SETUP REPAIR

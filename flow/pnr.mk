@@ -26,6 +26,12 @@ export SCAN_CHAIN_LIMIT := 1500
 export SYNC_FIRST_STAGE := _sync\.meta_reg$$
 export SCAN_ENABLE_TILE := 20
 
+# ROUTING SETTINGS
+# The router's last pass (flow/route.tcl). A value given on make's command line is not in the content stamps:
+# remove 4_route.odb when changing it.
+ROUTE_END_ITER ?= 1
+export ROUTE_END_ITER
+
 # ECO SETTINGS
 # Setup repair tries each endpoint at most this many times, so that the stage ends
 export ECO_SETUP_PASSES := 20
