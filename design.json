@@ -77,7 +77,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=bist",
-      "+test=bist +inject_tracker_fault",
+      "+test=bist +inject_tracker_fault +inject_ring_fault",
       "+test=misuse"
     ],
     "timescale": "1ns/1ps"

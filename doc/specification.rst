@@ -716,10 +716,11 @@ runs:
    * - ``quarter``
      - the quarter load, with the activity for quarter-load power
    * - ``idle``
-     - a long idle spell with the activity for idle power, then the first header and core request after it
+     - a long idle spell with the activity for idle power, then the first header and core request after it, and the
+       time at which ``STATUS`` shows a lone ring change, read back to back at 18 clock phases
    * - ``conflicts``
      - full header rate with 4-beat pulls and loads to every bank, 1- and 3-beat headers back to back, the load wait
-       bound and the ordering rules
+       bound and the ordering rules, with stores through every store queue entry of a bank that loads keep busy
    * - ``pulls``
      - pulls at block ends and across them, refused destinations, interleaved and error beats, one core over its pull
        limit while others pull
@@ -732,7 +733,8 @@ runs:
      - ``hresetn`` alone in mid-traffic with pulls queued and outstanding, during a snapshot and after a completed BIST,
        with an AHB access in the first cycle after it
    * - ``bist``
-     - BIST requested in mid-header and while cores poll, its result and the empty state after it
+     - BIST requested in mid-header and while cores poll, its result and the empty state after it; a second run
+       injects a stuck bit in the models of the tracker and of the first event ring and expects both fail flags
    * - ``misuse``
      - software that breaks its rules: releases of slots not held, pulls into free slots, rings left full, AHB
        transfers that are not supported

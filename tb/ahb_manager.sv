@@ -98,6 +98,7 @@ module ahb_manager
             ahb_results[current.id].error = hresp;
             ahb_results[current.id].two_cycle_error = hresp && error_first;
             ahb_results[current.id].wait_cycles = data_wait;
+            ahb_results[current.id].data_time = $realtime;
             ahb_results[current.id].done = 1'b1;
             phase = PHASE_IDLE;
           end else begin

@@ -185,6 +185,7 @@ module kochia_spl_tb;
   initial begin
     period_ns = 1.111;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clock_period_ns = period_ns;
     high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     clk = 1'b0;
     forever begin
@@ -209,7 +210,11 @@ module kochia_spl_tb;
   // Outputs are copied before the edge's register updates land, then the tests wake
   assign rst_n = rst_n_drive;
 
+  // A core_event bit that differs from its copy changed at the previous edge
   always @(posedge clk) begin
+    for (int core = 0; core < CORES; core++)
+      if (core_event[core] !== port_event[core])
+        event_change_time[core] = $realtime - period_ns * 1ns;
     port_event = core_event;
     port_ready = core_req_ready;
     -> clk_tick;

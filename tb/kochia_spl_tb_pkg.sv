@@ -129,6 +129,7 @@ package kochia_spl_tb_pkg;
     bit done;
     longint address_edge;
     int wait_cycles;
+    realtime data_time;
   } ahb_result_t;
 
   // RUN STATE
@@ -136,6 +137,8 @@ package kochia_spl_tb_pkg;
   event hclk_tick;
   logic [7:0] port_event;
   logic [7:0] port_ready;
+  realtime event_change_time [CORES];  // edge that last changed each bit of core_event
+  real clock_period_ns;
   logic port_hresetn;
   bit rst_n_drive;
   int refused_total;
@@ -273,6 +276,7 @@ package kochia_spl_tb_pkg;
     pull_every = 2;
     pull_beats = 1;
     for (int core = 0; core < CORES; core++) begin
+      event_change_time[core] = 0;
       outstanding_loads[core] = 0;
       port_stall_streak[core] = 0;
       presenting[core] = 1'b0;

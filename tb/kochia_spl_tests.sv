@@ -447,7 +447,115 @@ package kochia_spl_tests_pkg;
           held[core][slot] = 1'b0;
         end
       end
+
+      phase("status after a lone core_event change");
+      all_cores_quiet();
+      for (int delay = 0; delay < 18; delay++)
+        status_after_pop(delay);
       end_checks();
+    endtask
+
+    // Queues an AHB read without waiting for it
+    static function automatic int unsigned ahb_post_read(input logic [11:0] address);
+      ahb_request_t request;
+      request.write = 1'b0;
+      request.address = address;
+      request.size = 3'd2;
+      request.data = 32'd0;
+      request.id = next_id;
+      request.first_after_reset = 1'b0;
+      next_id++;
+      ahb_results[request.id].done = 1'b0;
+      ahb_requests.push_back(request);
+      return request.id;
+    endfunction
+
+    // A pop that empties a ring is the only change in the status word. The clk side raises the snapshot request two
+    // edges after it, and the sink takes the word one hclk edge after the crossing, which takes two edges here
+    // because simulation has no metastability. Reads sampled from the fourth hclk edge after the request on must
+    // show the pop, and none before the request.
+    static task status_after_pop(input int delay);
+      int unsigned reads [$];
+      realtime edges [$];
+      realtime start;
+      realtime request_time;
+      realtime deadline;
+      ahb_result_t result;
+      logic [63:0] descriptor;
+      int unsigned pop_id;
+      int core;
+      int slot;
+      int after;
+      int judged;
+      int waited;
+      bit ok;
+
+      queue_header(32'h0003_0200 + 32'(delay), 1, 0, -1);
+      waited = 0;
+      while (port_event == 8'h00 && waited < 400) begin
+        @(clk_tick);
+        waited++;
+      end
+      core = -1;
+      for (int index = CORES - 1; index >= 0; index--)
+        if (port_event[index])
+          core = index;
+      check(core >= 0, $sformatf("delay %0d: no core_event after a header", delay));
+      if (core < 0)
+        return;
+
+      // Every earlier snapshot has crossed before the pop
+      wait_cycles(100 + delay);
+      start = $realtime;
+      for (int index = 0; index < 10; index++)
+        reads.push_back(ahb_post_read(REG_STATUS));
+
+      // Odd delays move the pop by one hclk cycle against the reads
+      wait_hclk(delay % 2);
+      pop_id = load_plain(core, EVENT_POP);
+      while (!ahb_results[reads[reads.size() - 1]].done) begin
+        @(hclk_tick);
+        edges.push_back($realtime);
+      end
+      wait_result(pop_id, descriptor, ok);
+      check(ok && descriptor[63:62] == 2'b01, $sformatf("delay %0d: core %0d popped %h, expected a header", delay,
+                                                         core, descriptor));
+      check(!port_event[core] && event_change_time[core] > start,
+            $sformatf("delay %0d: core_event of core %0d did not fall at the pop", delay, core));
+
+      request_time = event_change_time[core] + 2.0 * clock_period_ns * 1ns;
+      deadline = 0;
+      after = 0;
+      foreach (edges[index])
+        if (edges[index] > request_time + 1ps) begin
+          after++;
+          if (after == 4)
+            deadline = edges[index];
+        end
+      check(deadline > 0, $sformatf("delay %0d: reads ended before the status snapshot was due", delay));
+      judged = 0;
+      foreach (reads[index]) begin
+        result = ahb_results[reads[index]];
+        ahb_results.delete(reads[index]);
+        check(!result.error && !result.aborted, "STATUS read failed");
+        if (deadline > 0 && result.data_time >= deadline) begin
+          judged++;
+          check(!result.data[core], $sformatf("delay %0d: STATUS %h read at %0.3f ns misses the pop at %0.3f ns",
+                                              delay, result.data, result.data_time / 1ns,
+                                              event_change_time[core] / 1ns));
+        end
+        if (result.data_time <= request_time)
+          check(result.data[core], $sformatf("delay %0d: STATUS %h read at %0.3f ns already shows the pop at %0.3f ns",
+                                             delay, result.data, result.data_time / 1ns,
+                                             event_change_time[core] / 1ns));
+      end
+      check(judged > 0, $sformatf("delay %0d: no STATUS read sampled after the snapshot was due", delay));
+
+      slot = -1;
+      if (ok && descriptor[63:62] == 2'b01)
+        slot = take_header_descriptor(core, descriptor);
+      if (slot >= 0)
+        release_held_slot(core, slot);
     endtask
 
     // CONFLICTS
@@ -541,6 +649,10 @@ package kochia_spl_tests_pkg;
 
       phase("youngest of two queued stores in a busy bank");
       youngest_store_cases();
+
+      phase("stores through every queue entry of a busy bank");
+      for (bank = 0; bank < 8; bank++)
+        fill_busy_queue(bank);
 
       phase("stores beside header writes and loads in nearby cycles");
       for (int delta = -12; delta <= 12; delta += 2)
@@ -658,6 +770,28 @@ package kochia_spl_tests_pkg;
             $sformatf("stores of cores 0 and 7 in one cycle: load read %h while queued, word holds %h", seen,
                       final_value));
       shadow_write(int'(12'h0FA), final_value);
+    endtask
+
+    // Loads keep the bank busy, so its queue drains only when full and eight stores to eight words pass through
+    // every entry. Each word is loaded while its store may still be queued, and again once the queue has drained.
+    static task fill_busy_queue(input int bank);
+      logic [11:0] address;
+      start_hammer(2, 4, 12'h700 + 12'(bank), 0);
+      wait_cycles(8);
+      for (int index = 0; index < 8; index++)
+        core_store(0, 12'h400 + 12'(bank) + 12'(8 * index), store_word(0, 1000 + 8 * bank + index));
+      core_quiet(0);
+      wait_cycles(STORE_LEAVE);
+      for (int index = 0; index < 8; index++)
+        void'(load_shadow(1, 12'h400 + 12'(bank) + 12'(8 * index)));
+      core_quiet(1);
+      stop_hammer(2, 4);
+      all_cores_quiet();
+      wait_cycles(30);
+      for (int index = 0; index < 8; index++) begin
+        address = 12'h400 + 12'(bank) + 12'(8 * index);
+        core_check(1, address, store_word(0, 1000 + 8 * bank + index));
+      end
     endtask
 
     // A header word and a store to it meet within a few cycles; the word ends with one of them, whole
@@ -1979,8 +2113,9 @@ package kochia_spl_tests_pkg;
       logic [63:0] core_word;
 
       bring_up(8'hFF);
-      if ($test$plusargs("inject_tracker_fault")) begin
-        bist_run(1'b0, 11'h400);
+      if ($test$plusargs("inject_tracker_fault") || $test$plusargs("inject_ring_fault")) begin
+        bist_run(1'b0, {$test$plusargs("inject_tracker_fault") != 0, 1'b0, $test$plusargs("inject_ring_fault") != 0,
+                        8'h00});
         return;
       end
       software_all(SOFTWARE_HANDLER);
