@@ -91,9 +91,9 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
      - serious
      - The synchronized reset forces every clock gate on, at both levels, for at least two edges.
      - four-state reset simulation, signoff gatesim from random starts, ``reset_core``, ``reset_fabric``
-     - four-state run passes on the RTL and on the final netlists of R08 and R09, whose chains end on reset flops
-       (after it failed on ``scan_out[4]`` in R05); reset runs pass; signoff gatesim passes on the final netlists of
-       R08 and R09
+     - four-state run passes on the RTL and on the final netlists of R08, R09 and R10, whose chains end on reset
+       flops (after it failed on ``scan_out[4]`` in R05); reset runs pass; signoff gatesim passes on the final
+       netlists of R08, R09 and R10
    * - DR-10
      - An ``hclk`` reset alone sends a base and buffer size of zero to pulls already queued or accepted, which then
        read the wrong bytes with an OKAY response.
@@ -117,8 +117,8 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
      - Run-time Liberty copies without internal and leakage power, timing unchanged. ``macro_mw`` is 2.0 mW times
        the highest enable activity of each macro type.
      - power script, IR run
-     - Liberty copies and SRAM power per type in place; on the final layout of R09 the power script gives idle 11.9%
-       and quarter 35.4% of full load, and signoff's IR drop is 1.67% on VDD and 1.61% on VSS (estimates)
+     - Liberty copies and SRAM power per type in place; on the final layout of R10 the power script gives idle 12.0%
+       and quarter 35.4% of full load, and signoff's IR drop is 1.63% on VDD and on VSS (estimates)
    * - DR-13
      - The north band cannot route its east-west buses. About 1,130 wires cross mid-die in a band of about 36 um
        (about 1,310 tracks on M4 and M6) beside 15,000 cells.
@@ -136,7 +136,7 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
        that is not gated higher up.
      - ``idle``, clock tree run R05
      - passes, bench at 5d539aa; the entry-gate enables miss setup by up to 93 ps after the tree (R05, R08) and by
-       89.7 ps at sign-off after the ECO of R09, where they are the worst endpoints; open
+       89.7 ps at sign-off after the ECO of R09 and 110.2 ps in R10, where they are the worst endpoints; open
    * - DR-15
      - A crossing limit of 1.111 ns in the limits file had no requirement behind it and capped every crossing bound
        at one core period.
@@ -226,7 +226,7 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
      - The snapshot data registers are not reset, only the request is, and new data are loaded only when the request
        and the synchronized acknowledge are both low. The status snapshot works the same way.
      - ``reset_fabric``
-     - bench at dd945d9 passes; signoff crossings passes on the final netlists of R08 and R09
+     - bench at dd945d9 passes; signoff crossings passes on the final netlists of R08, R09 and R10
    * - R2-5
      - A core that runs on through BIST or an ``rst_n`` reset still believes it holds its slots. After a new header
        is dispatched to one of them, the core's late release frees a slot that the new header holds.

@@ -97,3 +97,12 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 0
      - R08's wires: 9,216 router violations
      - 16,156
+   * - `R10 <r10_clean_build.rst>`_
+     - b0daebd
+     - ``make signoff`` from a clean checkout: every stage, the router's initial pass only, whole sign-off run
+     - -110.2 (sign-off, SS)
+     - -450
+     - -26.2 (sign-off, FF)
+     - 0
+     - 28,492 router violations; 1,040 DRC hits in the GDS
+     - 16,170

@@ -7,82 +7,85 @@ the core's event ring. Cores load headers through their own 64-bit ports and pul
 master into the same banks. Configuration sits on AHB-Lite at the fabric clock. The block is one flat ASAP7 design,
 `kochia_spl`, at 900 MHz, with about 51,000 synthesized cells and eleven SRAM macros.
 
-<img src="runs/images/r09_final.png" width="480" alt="Final layout of run R09, cells coloured by unit: bank row in the middle, core ports north, header ingress and payload engine south">
+<img src="runs/images/r10_final.png" width="480" alt="Final layout of run R10, cells coloured by unit: bank row in the middle, core ports north, header ingress and payload engine south">
 
 The specification is `doc/specification.rst`, the port and register contract `doc/interface.rst`, and the findings of
 the plan's review with the runs that cover them `doc/design_review.rst`. Run records are in `runs/`.
 
 ## Status
 
-**The block is not signed off.** Run R08 took the frozen RTL through scan, the clock tree, two detailed-routing
-passes, extraction and GDS. Run R09 then took R08's routed database through an ECO of threshold swaps alone (705
-cells from L or R to SL, no new cell and no new wire), extraction, GDS and the views, and through a whole
-`signoff run` in both modes and the project's own checks on the final netlist. Setup went from -183 ps on 1,985
-endpoints to -89.7 ps on 10, all at the core ports' entry gates. Routing is not finished: the router was stopped
-after its second pass with 9,216 violations, so `routing`, `drc` and `lvs` fail. Open in R09's run: routing, drc,
-lvs, slack, clocks and electrical. Every miss stands in `signoff/pending` with its figure, and the run's figures
-are in `runs/signoff.csv`.
-The RTL is frozen at commit 5d539aa.
+**The block is not signed off.** Run R10 is the first `make signoff` from a clean checkout (commit b0daebd, with
+`ROUTE_END_ITER=0`). It rebuilt every stage from the committed files, from synthesis through scan, the clock tree,
+routing, the ECO stage, extraction, GDS and the hand-off views, and then ran a whole `signoff run` in both modes with
+the project's own checks beside it, in 4 hours and 7 minutes. The router was stopped after its initial pass to fit
+that time, so `routing`, `drc` and `lvs` fail with more violations than in R08 and R09, whose wires had a second
+pass. Open in R10's run: routing, drc, lvs, slack, clocks and electrical. Every miss stands in `signoff/pending`
+with its figure, and the run's figures are in `runs/signoff.csv`. The RTL is frozen at commit 5d539aa.
 
-This README describes the RTL and flow of commit 1995304. R09's swap list came from an earlier form of the ECO
-stage, less the nine swaps on clock cells that this commit's form keeps out; this commit's form, run on the same
-database, wrote the same 705 swaps (its record says how). The placement, clock tree and routing stages are R08's (079c43f for
-placement and the tree, 15c615c for routing). `make ci` passed on a clean clone of commit 1995304 in 28
-minutes (5 passed, 0 failed). R08's and R09's steps ran one by one in the working build folder, with synthesis,
-floorplan and global placement reused by their content stamps. One `make signoff` from a clean checkout has not
-been run: by the stage times of R08 and R09 it needs about 6 hours on this machine, most of it in the two
-routing passes (2.4 hours) and the sign-off run (1.2 to 1.6 hours). Figures that rest on the SRAM models are estimates.
+This README describes the RTL and flow of commit b0daebd and the testbench of the commit after it, bfd2f70, which
+kills three more mutant survivors. `make ci` passed on clean clones of b0daebd (31 minutes) and bfd2f70 (25
+minutes), 5 passed and 0 failed each time. The figures below are R10's unless a row names another run. R09, an ECO
+by threshold swaps on R08's two routing passes, has the best setup so far (-89.7 ps). With the default
+`ROUTE_END_ITER=1` the chain takes about 6.4 hours by R08's stage times. Figures that rest on the SRAM models are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| header rate | at most 4.0 cycles a header (225 Mpps) | 4.00 | bench `workload`, commit 5d539aa |
+| header rate | at most 4.0 cycles a header (225 Mpps) | 4.00 | bench `workload`, R10 |
 | load latency without conflict | within 5 cycles | 4 cycles | bench runs `idle`, `conflicts` |
-| setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -89.7 ps on the final layout (10 endpoints; the worst five are core ports' entry gates, fed by `core_req_valid`); -183 ps (1,985 endpoints) before the ECO, -93.0 ps after the clock tree | R09, `signoff` slack |
-| hold | at FF, 8 ps uncertainty | -20.6 ps at FF on the final layout (140 endpoints), -12.4 ps at SS (3), -11.2 ps at TT (35); 6,492 hold buffers | R09, `signoff` slack |
+| setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -110.2 ps on the final layout (18 endpoints, the core ports' entry gates fed by `core_req_valid`); -89.7 ps in R09 on R08's two routing passes; -93.0 ps after the clock tree | R10, `signoff` slack |
+| hold | at FF, 8 ps uncertainty | -26.2 ps at FF (193 endpoints, `core_req_valid` into `core_req_ready`), -15.2 ps at SS (7), -20.6 ps at TT (41); 6,492 hold buffers | R10, `signoff` slack |
 | synthesized logic cells | about 50,000 | 45,562 at STORE_DEPTH 6 | R01 |
-| SLVT share | at most 28% of cells | 8.4% | R09 final netlist, `make vt-mix` |
-| flops behind clock gates | at least 90% | 98.3% | R09 final netlist, `make clock-gating` |
-| idle standard-cell power | at most 15% of full load | 11.9% (estimate, with the SPEF) | R09 final netlist, `make power` |
-| quarter-load standard-cell power | at most 40% of full load | 35.4% (estimate, with the SPEF) | R09 final netlist, `make power` |
-| SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | R09 final netlist, `make sram-idle` |
-| static IR drop | at most 2.4% at the workload's power | 1.67% on VDD, 1.61% on VSS (estimate, SRAM power by model) | R09, `signoff` ir |
-| outline | about 1.6:1 at 54% starting utilization | 229 x 145 um, 1.60:1; 51.0% after routing | R02, R09 |
-| clock skew and insertion | measured | clk 343 ps, insertion 376 to 587 ps; hclk 189 ps | R09, `make utilization-skew` |
-| routing overflow | none | 0 at global route after the clock tree | R08 |
-| detailed-route violations | none | 9,216 after two passes; 377 DRC rule hits in the 69 of 345 windows checked and 437 shorts in the GDS | R08 wires, R09 `signoff` drc and lvs |
-| scan | every chain shifts | 12 of 12 chains, 10,745 flops | R09 final netlist, `make scan-shift` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | `make ci`, R09 `signoff` |
+| SLVT share | at most 28% of cells | 8.4% | R10 final netlist, `make vt-mix` |
+| flops behind clock gates | at least 90% | 98.3% | R10 final netlist, `make clock-gating` |
+| idle standard-cell power | at most 15% of full load | 12.0% (estimate, with the SPEF) | R10 final netlist, `make power` |
+| quarter-load standard-cell power | at most 40% of full load | 35.4% (estimate, with the SPEF) | R10 final netlist, `make power` |
+| SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | R10 final netlist, `make sram-idle` |
+| static IR drop | at most 2.4% at the workload's power | 1.63% on VDD and on VSS (estimate, SRAM power by model) | R10, `signoff` ir |
+| outline | about 1.6:1 at 54% starting utilization | 229 x 145 um, 1.60:1; 51.0% after routing | R02, R10 |
+| clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps | R10, `make utilization-skew` |
+| routing overflow | none | 0 at global route after the clock tree | R10 |
+| detailed-route violations | none | 28,492 after the initial pass (R08's two passes: 9,216); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS | R10 `signoff` routing, drc and lvs |
+| scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `make ci` at bfd2f70 |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | `signoff --only coverage`, commit 5d539aa |
 
 Closed: the specification, interface and review table; the protocol models (`make model`); the full RTL with
 STORE_DEPTH 6, frozen; the testbench with all eleven runs passing, mutants and coverage, all in CI; placement of the
 full design on the planned floorplan; a clock tree from the data flow; scan chains that keep each clock gate's flops
 together, which halved the hold buffers; GDS and the hand-off views (`make views`); an ECO stage on the routed
-database by threshold swaps (`flow/eco.tcl`, `flow/eco_apply.py`). In the whole sign-off run of R09, these checks
-pass on the final layout: lock, rebuilt, placement, size, structure, design, grid, bench, coverage, crossings,
-equiv, macros, parasitics, corners, gatesim, power, ir, mutants, rtl, exceptions, constrained, sdc and goals (23 passed; about 94 minutes on 12 jobs). The project's own checks all pass on the final netlist of R09: four-state
-reset, Vt mix, clock gating, SRAM enables, power ratios, scan shift, utilization and skew.
+database by threshold swaps (`flow/eco.tcl`, `flow/eco_apply.py`); one tie cell for each tie load and a repaired
+`test_mode` net, which removed R09's slew misses of 11.1 and 3.4 ns; and one `make signoff` from a clean checkout
+(R10). In R10's sign-off run these checks pass on the final layout: rebuilt, placement, size, structure, grid,
+design, bench, crossings, macros, coverage, equiv, parasitics, corners, gatesim, power, ir, mutants, rtl,
+exceptions, constrained, sdc and goals (22 passed; 85 minutes on 12 jobs). Its `lock` check reported not applicable,
+because the clean checkout stood where the sign-off command finds no lock folder to compare with; `signoff --only
+lock` passes in the working checkout. The project's own checks all pass on R10's final netlist: four-state reset,
+Vt mix, clock gating, SRAM enables, power ratios, scan shift, utilization and skew.
 
 Open:
 
-- Detailed routing to the end. Two router passes took 49 and 95 minutes on 14 threads and left 9,216 violations,
-  most on M2 (R08); R09 kept these wires. The GDS has 377 DRC rule hits in the 69 of 345 windows that the sign-off
-  deck checked, and 437 shorts. The router's first pass, run again on R08's wires with R08's guides, took 85 minutes
-  on 10 threads and ended with 9,954 violations (R09), so a later run does not take up where an earlier one stopped.
-- Setup: -89.7 ps on 10 endpoints after the ECO. The worst are the port-facing entry gates of R05, whose clock pins
-  sit about 155 ps before the mean arrival that the port budget counts from; the proposed fix is an RTL change after
-  the freeze, a registered per-entry ready, for which R05 gives the reason.
-- Hold: 140 endpoints at FF, worst -20.6 ps at the event ring's SRAM write addresses, and a few input-port paths at
-  SS and TT. Hold repair needs new cells.
-- Slew: up to 11.1 ns at the reset synchronizers' set pins, which share one `TIEHI` cell with about 200 loads across
-  the die (the flow does not split tie fan-out), and 3.4 ns at the clock gates' `SE` pins, whose `test_mode` net the
-  flow mode holds by case analysis, so electrical repair leaves it unbuffered. The ECO that splits the ties, buffers
-  that net and repairs hold (`flow/eco_reroute.tcl`) made its repairs, but the router then counted 1.38 million
-  violations in 30% of its first pass and was stopped (R09); it is not in the make chain.
-- Clocks: port registers sit up to 92 ps from the mean arrival at SS (390 of 3,081 over the 55.6 ps allowed; 78 at
-  TT and 34 at FF), and clock slew reaches 176 ps at TT at 303 of 10,749 clock pins (R09, as in R08). On R08's database, the four worst leaf nets that were measured have their buffer 30 to
-  100 um (Manhattan) from their registers, and 98 to 153 ps of slew at TT with 9 to 21 registers each.
-- One `make signoff` from a clean checkout has not run (about 6 hours by the stage times).
+- Detailed routing to the end. R10's initial pass took 56 minutes on 14 threads and left 28,492 violations in
+  sign-off's count, most of them end-of-line keep-outs on M2 beside the cells' pins, with no overflow at global
+  route. R08's second pass took another 95 minutes and left 9,216. The router's first pass, run again on R08's wires
+  with R08's guides, took 85 minutes and ended with 9,954 (R09), so a later run does not take up where an earlier
+  one stopped. The next routing run should work on pin access in the dense rows.
+- Setup: -110.2 ps on 18 endpoints in R10, -89.7 ps on 10 in R09. The worst are the port-facing entry gates of R05,
+  whose clock pins sit about 155 ps before the mean arrival that the port budget counts from. The proposed fix is an
+  RTL change after the freeze, a registered per-entry ready, for which R05 gives the reason.
+- Hold: 193 endpoints at FF, worst -26.2 ps, from `core_req_valid` into the core ports. Hold repair on the routed
+  database needs new cells. The ECO that adds them (`flow/eco_reroute.tcl`, not in the make chain) made its repairs
+  on R08's database, but the router then counted 1.38 million violations in 30% of its first pass and was stopped
+  (R09).
+- Slew: up to 0.382 ns against 0.32 ns on 161 signal pins at SS, on nets of the unfinished routing.
+- Clocks: port registers sit up to 95.0 ps from the mean arrival at SS (820 of 3,081 over the 55.6 ps allowed),
+  and clock slew reaches 181.4 ps at TT at 311 of 10,749 clock pins. The tree builder's cluster options do not
+  change the far leaves, which serve outlying registers of widely spread gated nets. A first leaf split after the
+  tree cut the clock pins over 60 ps from 373 to 204 but raised clk skew from 346 to 448 ps, both with placement
+  estimates, so it is not in the
+  flow (R10 record).
+- Mutants: survivors 5 and 24 change no port. A k-induction proof of each, run in a scratch area and not committed,
+  showed the mutated and true RTL equivalent at the ports, and 11 runs side by side showed no port difference.
 
 ## Building
 
@@ -97,7 +100,10 @@ The protocol models need Debian's `rumur` package.
 | `make pnr-place` | floorplan, power grid, pins, scan and placement |
 | `make views` | the hand-off views from the final database: GDS, netlist, SPEF, LEF, Liberty for SS and FF, SDC |
 | `make signoff` | everything to GDS and the views, then `signoff run` in both modes and `make checks` on the final netlist, outside CI |
+| `make signoff ROUTE_END_ITER=0` | the same with the router's initial pass only, about 4 hours (R10) |
 | `make model` | the Murphi protocol models, outside CI |
 | `make checks` | the project's own checks on a netlist: four-state reset, Vt mix, clock gating, SRAM enables, power, scan shift |
 
-`build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
+`build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes. A value
+of `ROUTE_END_ITER` on make's command line is not part of the content stamps, so remove `build/pnr/4_route.odb`
+when changing it.
