@@ -104,5 +104,5 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - -450
      - -26.2 (sign-off, FF)
      - 0
-     - 28,492 router violations; 1,040 DRC hits in the GDS
+     - 38,170 router violations (28,492 in sign-off's count); 1,040 DRC hits in the GDS
      - 16,170

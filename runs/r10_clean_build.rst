@@ -92,9 +92,9 @@ The router's initial pass took 56 minutes on 14 threads and left 38,170 violatio
     Short                0   3509    149   1082     34   1030     82    389     19    239      6     10
     eolKeepOut           0  10518      0   1579      0   1816      0    282      0     42      0      9
 
-Most of them are end-of-line keep-outs on M2, next to the cells' pins, with no overflow at global route. The next
-routing run should therefore work on pin access in the dense rows (cell padding at legalization) before it works on
-the layer adjustments.
+M2, the layer where the router reaches the cells' pins, holds 20,722 of them, and end-of-line keep-outs there
+(10,518) are the largest group, while global route had no overflow. The next routing run should therefore work on
+pin access in the dense rows (cell padding at legalization) before it works on the layer adjustments.
 
 ECO and final database
 ----------------------
@@ -165,7 +165,7 @@ workload's power 33.1 mW, also estimates.
      - R09 (R08's two routing passes)
      - R10 (initial pass only)
    * - router violations (sign-off's count)
-     - 9,216
+     - 8,164
      - 28,492
    * - shorts in the GDS
      - 437

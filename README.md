@@ -45,7 +45,7 @@ estimates.
 | outline | about 1.6:1 at 54% starting utilization | 229 x 145 um, 1.60:1; 51.0% after routing | R02, R10 |
 | clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps | R10, `make utilization-skew` |
 | routing overflow | none | 0 at global route after the clock tree | R10 |
-| detailed-route violations | none | 28,492 after the initial pass (R08's two passes: 9,216); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS | R10 `signoff` routing, drc and lvs |
+| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); R08's two passes left 8,164 in sign-off's count (9,216 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS | R10 `signoff` routing, drc and lvs |
 | scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `make ci` at bfd2f70 |
 | coverage | 90% of lines and branches | 99.5% and 99.1% | `signoff --only coverage`, commit 5d539aa |
@@ -65,9 +65,9 @@ Vt mix, clock gating, SRAM enables, power ratios, scan shift, utilization and sk
 
 Open:
 
-- Detailed routing to the end. R10's initial pass took 56 minutes on 14 threads and left 28,492 violations in
-  sign-off's count, most of them end-of-line keep-outs on M2 beside the cells' pins, with no overflow at global
-  route. R08's second pass took another 95 minutes and left 9,216. The router's first pass, run again on R08's wires
+- Detailed routing to the end. R10's initial pass took 56 minutes on 14 threads and left 38,170 violations in
+  the router's count (28,492 in sign-off's). The largest group is 10,518 end-of-line keep-outs on M2,
+  the layer where the router reaches the cells' pins, and global route had no overflow. R08's second pass took another 95 minutes and left 9,216 (8,164 in sign-off's count). The router's first pass, run again on R08's wires
   with R08's guides, took 85 minutes and ended with 9,954 (R09), so a later run does not take up where an earlier
   one stopped. The next routing run should work on pin access in the dense rows.
 - Setup: -110.2 ps on 18 endpoints in R10, -89.7 ps on 10 in R09. The worst are the port-facing entry gates of R05,
