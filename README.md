@@ -86,6 +86,10 @@ Open:
   flow (R10 record).
 - Mutants: survivors 5 and 24 change no port. A k-induction proof of each, run in a scratch area and not committed,
   showed the mutated and true RTL equivalent at the ports, and 11 runs side by side showed no port difference.
+  The `STATUS` timing check in `idle` that kills survivor 94 assumes that each synchronizer settles in exactly two
+  edges, as it does in simulation, which is tighter than the specification's two to three edges, and it catches
+  that mutant in 5 of its 18 trials. The ring fault of the BIST fault run finds its memory by the instance name
+  `g_memory[0]`, so a renamed instance would make that run fail.
 
 ## Building
 
