@@ -180,7 +180,36 @@ report_stage 3_cts_built
 # weighs setup made no progress in 20 minutes on 7,800 endpoints, so it may ignore setup here.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# HOLD DELAY CELLS
+# The platform's dont-use list bars every *xp* cell, the kit's HB delay buffers among them, so hold repair
+# chained RVT BUFx2 cells of about 13 ps each at FF: 10,956 of them on 3,394 endpoints in R14, about 48,000 um
+# of added half-perimeter wire. HB4xp67 gives about 34 ps at FF in 1.4 times BUFx2's area, which is the best
+# delay for its area in the kit. The RVT delay cells are freed for hold repair alone and barred again after it,
+# so that no other repair uses them as buffers.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
+  */HB4xp67_ASAP7_75t_R}]
+if {[llength $hold_cells] == 0} {
+  error "no HB delay cells in the libraries"
+}
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] 1
+}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -allow_setup_violations
+set_dont_use $hold_cells
+set hold_masters [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $instances_before [$inst getName]]} {
+    dict incr hold_masters [[$inst getMaster] getName]
+  }
+}
+puts "Cells added by hold repair, by master:"
+dict for {master count} $hold_masters {
+  puts [format "  %-28s %6d" $master $count]
+}
+
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement
