@@ -4,14 +4,23 @@ set ::clock_tree_built 1
 load_stage $pnr_dir/3_cts.odb
 set_layers
 set_dont_use $dont_use_cells
-# Global route keeps the stock adjustment of 0.25 on every layer. With 0.55 on M2 and 0.4 on M3, to leave more
-# of them to pin access (R06's first pass left 10,290 end-of-line keep-outs and 3,372 shorts on M2), global
-# route still had overflow after 19 of its 50 extra iterations and 25 minutes, and was stopped (R08).
+# LAYER ADJUSTMENTS
+# M2 and M3 keep the stock 0.25, which leaves part of them to the standard cells' pin access. M4 to M7 hold no
+# standard-cell pins and are derated by 0.15. R14's route after the tree stopped with its overflow on M4 (62) and
+# M6 (52) at 0.25. R15's tree database routed with no overflow after 15 extra iterations (9 minutes) at 0.15; at
+# 0.25 it had logged 30 extra iterations an hour in, and was stopped. With 0.55 on M2, 0.4 on M3
+# and 0.25 above, global route still had overflow after 19 of its 50 extra iterations (R08).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $pnr_dir/reports/4_groute_congestion.rpt
 write_guides $pnr_dir/4_route.guide
+estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival, which the SDC measures when it is read: read again with the
+# routed estimate of the tree's wires
+read_constraints
 estimate_parasitics -global_routing
 report_stage 4_groute
 
