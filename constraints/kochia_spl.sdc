@@ -68,10 +68,11 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
-# The flow repairs hold on input paths with 40 ps to spare. A port register's clock may sit up to 55.6 ps
-# from the mean arrival that the budgets count from, and R10's routed port paths lost 34.5 ps of hold
-# against the clock tree stage's estimate.
-set input_hold_margin [expr {$mode eq "flow" ? 40 : 0}]
+# Input hold is repaired without a margin. With 40 ps (the loss that R10's routed port paths showed), R15's
+# clock tree stage left 704 input paths short at FF, since some port registers' clocks arrive 82 ps after the
+# mean arrival that the budgets count from and their setup budgets leave no room for more delay; without it, 42.
+# What routing costs is repaired on the routed and extracted database (flow/eco_cells.tcl).
+set input_hold_margin 0
 
 proc port_delays {outside delay inputs outputs} {
   if {[llength $inputs]} {

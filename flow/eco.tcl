@@ -2,8 +2,8 @@ source [file dirname [info script]]/common.tcl
 
 # METAL-FREE ECO ON THE ROUTED DATABASE
 # Setup repair by threshold swaps alone: the kit's L, R and SL cells share their footprint and pins, so a swap
-# needs no new placement or routing, only a new GDS. Repairs that add or move cells (tie cells, buffers, hold
-# repair) need the router, and flow/eco_reroute.tcl, which tried that on R08, did not route (run R09).
+# needs no new placement or routing, only a new GDS. Hold repair, which adds cells, follows in flow/eco_cells.tcl.
+# flow/eco_reroute.tcl, which also added tie cells and buffers on R08, did not route (run R09) and is not in the chain.
 
 set ::clock_tree_built 1
 load_stage $pnr_dir/4_route.odb

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage $pnr_dir/4_eco.odb
+load_stage $pnr_dir/4_eco_cells.odb
 set_layers
 
 # VIEWS
