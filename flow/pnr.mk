@@ -17,9 +17,11 @@ export CORE_ASPECT_RATIO := 1.6
 export MACRO_HALO := 2.0
 export BANK_CHANNEL := 9.0
 export RING_CHANNEL := 8.0
-# Share of the height outside the bank row that goes to the north band, for equal cell density in both bands
-# at the cell areas of R10 after the clock tree (4,199 um2 north, 4,604 um2 and the tracker south)
-export NORTH_BAND := 0.47
+# Share of the height outside the bank row that goes to the north band. 0.47 gave equal cell density at R10's cell
+# areas after the tree; R14 measured 0.574 north against 0.523 south at 0.47. At 0.49 (R15) the tree stage added
+# 3,524 hold cells against 3,858 with setup -11.6 against -19.8 ps, and global route after it took 13 extra
+# iterations against 15, for 1,036,145 um against 1,053,965 um.
+export NORTH_BAND := 0.49
 
 # PLACEMENT SETTINGS
 export PLACE_DENSITY := 0.62
