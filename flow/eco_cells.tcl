@@ -102,10 +102,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# One free site beside each cell, as at the placement step. Without it the legalizer packs new and resized cells
-# into the free sites: after R15's tree stage 8,106 of 61,846 neighbouring cells in a row abutted (none after
-# placement), 2,670 of them beside a delay cell.
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
