@@ -307,19 +307,23 @@ for the causes of the open sign-off items. Each finding below names the run that
        leaf nets cut the spread of register arrivals from 140 to 109 ps (placement parasitics) but cost 2,746 buffers
        and 70 ps of mean arrival, which the gates' enables lose. ``make pnr-clock-image`` now draws the tree and the
        register arrivals.
-     - R11 record, R14 clock picture
-     - open; R14's arrivals spread from 427 to 594 ps at the tree stage, the store queues earliest
+     - R11 record, R14 clock picture, R15 tree stage
+     - open; R14's arrivals spread from 427 to 594 ps at the tree stage, the store queues earliest; hold repair
+       with the kit's delay cells took 3,858 cells in R15 on R14's tree (10,956 buffers in R14)
    * - C-3
      - The router's initial pass left 38,170 violations in R10 with no global-route overflow, 10,518 of them
        end-of-line keep-outs on M2, so pin access and not capacity limits it. Hits gather at the M5 strap via
        stacks (x modulo 5.4 um) and in the north band.
      - serious
-     - One free site beside each cell at legalization, as in global placement. Half of each layer held back at
-       global route was tried and did not clear overflow on the new outline, so 0.25 stays. The placer's own
-       timing repair stays virtual (placed wire length 12% shorter), and the rails join the M5 straps by single-cut
-       stacks, since 28% of R11's M3 and M4 hits sat under the straps.
-     - R11 routing, R14 global route
-     - open; R11's initial pass left 54,626 violations (R10: 38,170); R14's global route after the tree ended with 127 overflow
+     - One free site beside each cell at legalization in placement. The same after the tree (8,106 neighbouring
+       cells abutted there in R15) did not lower the router's initial count (51,580 against 50,536). Half of M2 held back at global route does not clear overflow on the
+       new outline, so M2 and M3 stay at 0.25, and M4 to M7 are derated by 0.15. The placer's own timing repair
+       stays virtual (placed wire length 12% shorter), and the rails join the M5 straps by single-cut stacks, since
+       28% of R11's M3 and M4 hits sat under the straps.
+     - R11 routing, R14 and R15 global route, R15 router trials
+     - open; global route after the tree clears in R15 (15 extra iterations, no overflow); the router's initial
+       pass left 50,536 violations in R15 (R11: 54,626; R10: 38,170); 63% in the north band, and a quarter of the M3,
+       V3 and M4 ones under the M5 straps
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).
@@ -332,25 +336,30 @@ for the causes of the open sign-off items. Each finding below names the run that
      - Registers fed from ports with a minimum delay of 0 missed hold at FF when their clock arrived late against
        the mean (-26.2 ps, 193 endpoints in R10).
      - serious
-     - The flow repairs input hold with 40 ps to spare (a flow-only minimum input delay of -40 ps).
-     - R11 and R14 slack
-     - open; neither R11 nor R14 reached hold after routing (R14: 10,956 hold buffers)
+     - The flow repaired input hold with 40 ps to spare from R11 to R15. That left 704 input paths short after R15's
+       tree stage, since some port registers clock 82 ps after the mean arrival, so the flow now repairs input hold
+       without a margin and an ECO stage repairs hold on the routed, extracted database.
+     - R11, R14 and R15 slack
+     - open; no run has reached hold after routing at the new outline
    * - C-6
      - The ECO stage can only swap thresholds, because the ECO that adds cells did not route (1.38 million
        violations in R09).
      - moderate
-     - Open. Reading R10's guides keeps the unchanged nets on their routes, but the router then stops with
-       DRT-1231 on pins that the ECO did not touch, and names a new pin in each pass after their nets are rerouted.
-     - R11 and R14 records
-     - open
+     - ``flow/eco_cells.tcl`` repairs hold with new cells after the threshold swaps, removes the wires of the nets
+       that they change and of the nets on cells within 1 um of them, and routes those from an incremental global
+       route. On R10's wires the router stopped with DRT-1231 on pins that the ECO did not touch.
+     - R11 and R14 records, R15 trial up to the router
+     - open; the stage has not run on a routed database
    * - C-7
      - The bank controls fill the south band while the core ports sit in the north, so the load request and grant
        loop crosses the bank row twice, and the north band holds the DRC hot spot.
      - moderate
-     - The band split follows the measured cell areas (north band 0.47 of the height outside the row), and the
-       layout picture has a legend of units. Placement guides for the bank controls and the read crossbar are open.
+     - The band split follows the measured cell density (north band 0.49 of the height outside the row since R15;
+       0.47 before), and the layout picture has a legend of units. Placement guides for the bank controls and the
+       read crossbar are open.
      - R11 layout picture, R14 region trial
-     - band split and legend in R11; a region for each core port failed, since the placer fences regions; placement guides open
+     - band split and legend in R11, split 0.49 from R15's trial (1.7% shorter global route); a region for each
+       core port failed, since the placer fences regions; placement guides open
    * - C-8
      - R10's clean clone stood where the sign-off command found no lock to compare with.
      - moderate
@@ -412,9 +421,11 @@ review before the first long run on them. The cases below were worked on the pla
        FF on a path of 77.7 ps (``core_req_valid`` into ``core_req_ready``: R10 had +8.3 ps at the tree stage and
        -26.2 ps after routing). The flow's 10 ps hold margin does not cover it.
      - serious
-     - The flow repairs input hold with 40 ps to spare.
-     - R11 slack
-     - in the flow since R11; hold after routing not reached
+     - The flow repaired input hold with 40 ps to spare from R11 to R15, which the late port registers could not
+       take within their setup budgets (704 input paths short in R15). Input hold is now repaired without a margin
+       before routing and again on the routed, extracted database by the ECO stage.
+     - R11 and R15 slack
+     - open; hold after routing not reached
    * - R3-5
      - The band split is computed before the bank row snaps to the 2.16 um grid, so the north band is 40.35 um
        and not 41.30 um. Cell density is then 52.7% north and 50.3% south at R10's cell areas.

@@ -144,3 +144,13 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 127 after 50 extra iterations (stopped)
      - not routed
      - 16,618 (after the clock tree)
+   * - `R15 <r15_delay_cell_hold_repair.rst>`_
+     - ef431cb with f929f51's tree stage; routes in scratch sessions
+     - tree stage on R14's placement with delay cells for hold repair; global route with M4 to M7 at 0.15; the
+       router's initial pass
+     - -19.8 (clock tree stage); -265.7 at global route
+     - -1,024 (clock tree stage)
+     - -54.5 (clock tree stage, FF, with the flow's 40 ps input margin)
+     - 0, after 15 extra iterations
+     - 50,536 router violations after the initial pass
+     - 16,191 (after the clock tree)
