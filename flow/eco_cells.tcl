@@ -184,8 +184,13 @@ puts "eco_cells: $changed_insts cells new or moved, $changed_nets nets changed, 
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/4_eco_cells_congestion.rpt
 
 # DETAILED ROUTE
+# ROUTE_END_ITER, for trials, limits this router run as it does the route stage's
 set_thread_count 12
-detailed_route -output_drc $pnr_dir/reports/4_eco_cells_drc.rpt -verbose 1
+set route_limit {}
+if {$::env(ROUTE_END_ITER) ne ""} {
+  set route_limit [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route -output_drc $pnr_dir/reports/4_eco_cells_drc.rpt {*}$route_limit -verbose 1
 
 # FILL
 filler_placement $fill_cells
