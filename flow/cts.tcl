@@ -47,6 +47,255 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# CLOCK LEAF BALANCING
+# The tree builder balances the sinks below each clock gate, but the gated subtrees and the ungated leaves end
+# up far apart: R14's register arrivals after the tree spread from 427 to 594 ps at SS, and the routed estimate
+# of R15 charged its worst setup path 172 ps of that spread. These procedures find the leaf drivers of a clock
+# (the buffers and gates whose output nets reach register clock pins), time them, and put delay buffers in
+# front of the highest subtrees whose leaves all arrive early against a window taken from the leaves' own
+# arrivals. Late leaves are reported and left as they are.
+
+# Leaf drivers below a clock net: a dict of driver instance name to the register clock pins that it drives
+proc clock_leaves {root} {
+  set leaves [dict create]
+  set pending [list $root]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[regexp {^ICG} $master] && $pin eq "CLK"} {
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF|ASYNC)} $master] && $pin eq "CLK" && $driver ne ""} {
+        dict lappend leaves $driver "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $leaves
+}
+
+# Mean register clock arrival (max, rise) of each leaf, in ps
+proc leaf_arrivals {leaves} {
+  set arrivals [dict create]
+  dict for {driver pins} $leaves {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    dict set arrivals $driver [expr {$sum / [llength $pins]}]
+  }
+  return $arrivals
+}
+
+# The clock input of a leaf driver
+proc leaf_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICG} $master]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Quantile of the register arrivals, each leaf weighted by its register count
+proc weighted_quantile {leaves arrivals quantile} {
+  set pairs {}
+  set total 0
+  dict for {driver pins} $leaves {
+    lappend pairs [list [dict get $arrivals $driver] [llength $pins]]
+    incr total [llength $pins]
+  }
+  set count 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair arrival weight
+    incr count $weight
+    if {$count >= $quantile * $total} {
+      return $arrival
+    }
+  }
+  return [lindex [lsort -real -index 0 $pairs] end 0]
+}
+
+proc arrival_summary {label leaves arrivals} {
+  set values {}
+  dict for {driver pins} $leaves {
+    foreach pin $pins {
+      lappend values [dict get $arrivals $driver]
+    }
+  }
+  set values [lsort -real $values]
+  set count [llength $values]
+  puts [format "%s: %d leaves, %d registers, leaf means %.1f to %.1f ps, 5%% %.1f, 50%% %.1f, 95%% %.1f ps" \
+    $label [dict size $leaves] $count [lindex $values 0] [lindex $values end] \
+    [lindex $values [expr {int(0.05 * $count)}]] [lindex $values [expr {int(0.5 * $count)}]] \
+    [lindex $values [expr {int(0.95 * $count)}]]]
+}
+
+# Clock tree nodes below a net: a dict of driver instance name to the tree drivers on its output net
+proc clock_children {root leaves} {
+  set children [dict create]
+  set pending [list [list "" $root]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] parent net
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([regexp {^(BUF|HB)} $master] && $pin eq "A") || ([regexp {^ICG} $master] && $pin eq "CLK")} {
+        dict lappend children $parent [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$inst getName] [$output getNet]]
+          }
+        }
+      }
+    }
+  }
+  return $children
+}
+
+# Lowest and highest leaf mean below each node, from the leaves up
+proc subtree_range {node children arrivals range_name} {
+  upvar $range_name range
+  set low 1e9
+  set high -1e9
+  if {[dict exists $arrivals $node]} {
+    set low [dict get $arrivals $node]
+    set high $low
+  }
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] {
+      lassign [subtree_range $child $children $arrivals range] child_low child_high
+      set low [expr {min($low, $child_low)}]
+      set high [expr {max($high, $child_high)}]
+    }
+  }
+  dict set range $node [list $low $high]
+  return [list $low $high]
+}
+
+# Nodes that take a buffer this pass: the highest node whose whole subtree is early and stays within the window
+# after one buffer's delay
+proc early_nodes {node children range target tolerance delay} {
+  lassign [dict get $range $node] low high
+  if {$low >= $target - $tolerance} {
+    return {}
+  }
+  if {$node ne "" && $high + $delay <= $target + $tolerance} {
+    return [list $node]
+  }
+  set nodes {}
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] {
+      lappend nodes {*}[early_nodes $child $children $range $target $tolerance $delay]
+    }
+  }
+  return $nodes
+}
+
+# Put delay buffers in front of early subtrees, the highest subtree that takes one first. Each pass adds at most
+# one buffer per subtree, so that no leaf overshoots the window; the parasitics are estimated again between
+# passes. Leaves later than the window are reported and left as they are.
+proc balance_clock_leaves {root_name quantile tolerance passes buffer_master delay} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "clock_balance: no master $buffer_master"
+  }
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "clock_balance: no net $root_name"
+  }
+  set leaves [clock_leaves $root]
+  if {[dict size $leaves] == 0} {
+    error "clock_balance: no leaves below $root_name"
+  }
+  estimate_parasitics -placement
+  set arrivals [leaf_arrivals $leaves]
+  arrival_summary "clock_balance $root_name before" $leaves $arrivals
+  set target [weighted_quantile $leaves $arrivals $quantile]
+  puts [format "clock_balance: window %.1f to %.1f ps (quantile %.2f, tolerance %.1f ps)" \
+    [expr {$target - $tolerance}] [expr {$target + $tolerance}] $quantile $tolerance]
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set children [clock_children $root $leaves]
+    set range [dict create]
+    subtree_range "" $children $arrivals range
+    set nodes [early_nodes "" $children $range $target $tolerance $delay]
+    foreach driver $nodes {
+      set inst [$block findInst $driver]
+      set input [leaf_input $inst]
+      set parent [$input getNet]
+      set name "clock_balance_${added}"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    if {[llength $nodes] == 0} {
+      break
+    }
+    global_connect
+    estimate_parasitics -placement
+    set arrivals [leaf_arrivals $leaves]
+    arrival_summary "clock_balance $root_name pass $pass ([llength $nodes] buffers)" $leaves $arrivals
+  }
+  set late {}
+  dict for {driver pins} $leaves {
+    set arrival [dict get $arrivals $driver]
+    if {$arrival > $target + $tolerance} {
+      lappend late [list $arrival $driver [llength $pins]]
+    }
+  }
+  puts "clock_balance: $added buffers added, [llength $late] leaves later than the window:"
+  foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 19] {
+    lassign $entry arrival driver count
+    puts [format "  %7.1f ps %4d registers %s" $arrival $count $driver]
+  }
+  return $added
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+# Window: from the 95th percentile of register arrivals down by 35 ps, and up by as much. On R15's tree database
+# (a scratch session) this took the leaf means from 427 to 592 ps to 532 to 598 ps with 43 buffers; BUFx2 RVT
+# adds about 24 ps at SS in front of a tree buffer. hclk's tree is left as built.
+balance_clock_leaves clk 0.95 35.0 10 BUFx2_ASAP7_75t_R 26.0
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # The SRAM views want 50 ps of hold on every input, and their inputs come from flops a few cells away.
 # Each SRAM therefore hangs, through a buffer of its own, on the register-tree net within reach whose
