@@ -306,10 +306,13 @@ for the causes of the open sign-off items. Each finding below names the run that
        mean arrival by 115 ps; the tree builder's level balance changed nothing; delay chains at the roots of early
        leaf nets cut the spread of register arrivals from 140 to 109 ps (placement parasitics) but cost 2,746 buffers
        and 70 ps of mean arrival, which the gates' enables lose. ``make pnr-clock-image`` now draws the tree and the
-       register arrivals.
-     - R11 record, R14 clock picture, R15 tree stage
-     - open; R14's arrivals spread from 427 to 594 ps at the tree stage, the store queues earliest; hold repair
-       with the kit's delay cells took 3,858 cells in R15 on R14's tree (10,956 buffers in R14)
+       register arrivals. The tree stage now puts delay buffers in front of the highest subtrees whose leaves all
+       arrive early against a window below the latest (28 buffers in R17), and hold repair uses the kit's delay
+       cells.
+     - R11 record, R14 clock picture, R15 tree stage, R16 to R18 tree stages
+     - open; register arrivals at the tree stage 410 to 560 ps in R16 and 507 to 584 ps in R17 (mean 481 and 535
+       ps); on R17's global route estimate the spread opens again to about 103 ps on the worst path; R18's
+       placement gave 459 to 584 ps, cause not found; hold cells 2,202 (R17) and 2,043 (R18)
    * - C-3
      - The router's initial pass left 38,170 violations in R10 with no global-route overflow, 10,518 of them
        end-of-line keep-outs on M2, so pin access and not capacity limits it. Hits gather at the M5 strap via
@@ -319,11 +322,12 @@ for the causes of the open sign-off items. Each finding below names the run that
        cells abutted there in R15) did not lower the router's initial count (51,580 against 50,536). Half of M2 held back at global route does not clear overflow on the
        new outline, so M2 and M3 stay at 0.25, and M4 to M7 are derated by 0.15. The placer's own timing repair
        stays virtual (placed wire length 12% shorter), and the rails join the M5 straps by single-cut stacks, since
-       28% of R11's M3 and M4 hits sat under the straps.
-     - R11 routing, R14 and R15 global route, R15 router trials
-     - open; global route after the tree clears in R15 (15 extra iterations, no overflow); the router's initial
-       pass left 50,536 violations in R15 (R11: 54,626; R10: 38,170); 63% in the north band, and a quarter of the M3,
-       V3 and M4 ones under the M5 straps
+       28% of R11's M3 and M4 hits sat under the straps. The M5 core straps stand at 10.8 um, which halves the
+       stacks.
+     - R11 routing, R14 and R15 global route, R15 router trials, R17 and R18 initial passes
+     - open; the router's initial pass left 48,147 violations in R17 and 45,160 in R18 with the wider straps (in 23
+       minutes against 65), no longer gathered under the straps; M2 end-of-line keep-outs and shorts at the cell
+       pins lead (7,031 and 4,393 in R18), two thirds in the north band; search-and-repair not run
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).

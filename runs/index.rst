@@ -154,3 +154,30 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 0, after 15 extra iterations
      - 50,536 router violations after the initial pass
      - 16,191 (after the clock tree)
+   * - `R16 <r16_r17_clock_balance.rst>`_
+     - b49beba (flow of 17a1c8e); global route in a scratch session
+     - tree stage as built, global route
+     - -11.49 (clock tree stage); -194.1 at global route
+     - -241.18 (clock tree stage)
+     - -48.50 (clock tree stage, FF)
+     - 0, after 12 extra iterations
+     - not routed
+     - 16,095 (after the clock tree)
+   * - `R17 <r16_r17_clock_balance.rst>`_
+     - 4347682 on R16's placement
+     - tree stage with delay buffers at early subtrees; the router's initial pass; stopped in the ECO stage
+     - -16.24 (clock tree stage); -159.6 at global route; -204.8 routed and extracted
+     - -225.12 (clock tree stage)
+     - -29.31 (clock tree stage, FF)
+     - 0, after 11 extra iterations
+     - 48,147 router violations after the initial pass
+     - 16,094 (after the clock tree)
+   * - `R18 <r18_strap_pitch.rst>`_
+     - 407d64b, clean build
+     - M5 core straps at 10.8 um; the router's initial pass
+     - -60.63 (clock tree stage); -156.2 at global route
+     - -188.47 (clock tree stage)
+     - -18.74 (clock tree stage, FF)
+     - 0, after 11 extra iterations
+     - 45,160 router violations after the initial pass
+     - not read

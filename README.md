@@ -29,22 +29,25 @@ The router's initial pass then left 50,536 violations (51,580 with padding after
 search-and-repair pass takes about 100 minutes, so no routed database exists at the new outline. Every miss stands
 in `signoff/pending`, with R10's figures and those of R11, R14 and R15 where they have them.
 
-Routing is the item that holds everything else back. It has had four attempts at its causes (fill after the router
+Routing is the item that holds everything else back. It has had five attempts at its causes (fill after the router
 and a layer adjustment trial in R08, the free site beside each cell in R11, the placement and rail-stack changes in
-R14, delay cells, layer adjustments and a padding trial in R15) and is still open. Global route is no longer
-the limit. The router is: its violations after the initial pass are led by end-of-line keep-outs on M2 (11,796 of
-50,536 in R15), and at about 100 minutes a pass a route to the end takes longer than a session leaves after the
-stages before it. Setup on the
-routed estimate is the next limit: -265.7 ps after global route in R15 (-117.9 ps after electrical repair), where
-the worst paths pay 172 ps of clock spread between the late core-port registers and the early store queues.
+R14, delay cells, layer adjustments and a padding trial in R15, and M5 core straps at 10.8 um in R18) and is still
+open. Global route is no longer the limit. The router is: its initial pass left 45,160 violations in R18 (48,147
+in R17), led by end-of-line keep-outs (7,031) and shorts (4,393) on M2 at the cell pins, two thirds in the north
+band. With half the rail-to-strap stacks the pass took 23 minutes against R17's 65, and the violations no longer
+gather under the straps. The router's search-and-repair has not run at the new outline.
 
-This README describes the flow of commit 17a1c8e, which holds R15's changes, and the documents after it. No run has
-yet gone through that flow from a clean checkout. A clean `make signoff` beside the limits (R16) built synthesis,
-floorplan and placement from 5006237, whose stages up to placement are those of 17a1c8e, and then ran the tree
-stage with 17a1c8e's flow; it was stopped in that stage at the end of the session, with no figures yet. The RTL
-is that of c643a2f, the frozen RTL of 5d539aa with the one change after the freeze that its specification note
-records. `make ci` passed on a clean clone of 17a1c8e (5 passed, 0 failed, 25 minutes), and the commits after it
-change documents only. Figures that rest on the SRAM models are estimates.
+The clock tree stage now puts delay buffers in front of the highest clock subtrees whose registers all arrive
+early (R17, commit 4347682): on R16's placement the register arrivals at the tree stage went from 410 to 560 ps to
+507 to 584 ps, for 28 buffers and about 55 ps more mean arrival. Setup on the routed, extracted database of R17,
+after the router's initial pass only, was -204.8 ps; on the global route's estimate the spread opens again to about
+103 ps on the worst path. R18's new placement gave 459 to 584 ps at the tree stage, for a cause not yet found.
+
+This README describes the flow of commit 407d64b and the documents after it. R18 is a clean build of 407d64b up to
+the router's initial pass (`ROUTE_END_ITER=0`); no `make signoff` has run through that flow, so no sign-off
+figures exist for it. The RTL is that of c643a2f, the frozen RTL of 5d539aa with the one change after the freeze
+that its specification note records. `make ci` passed on a clean clone of 407d64b (5 passed, 0 failed), and the
+commits after it change documents and run records only. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,9 +63,9 @@ change documents only. Figures that rest on the SRAM models are estimates.
 | SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | R10 final netlist, `make sram-idle` |
 | static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 1.63% on VDD and on VSS (estimate, SRAM power by model); 2.01% on VDD at 1.25 times full load at SS | R10 `signoff` ir; R13 |
 | outline | at most 28,600 um2, 1.6:1 at 54% of cells and macros over the core | 211.9 x 134.2 um, 28,435 um2, 1.60:1 (R10: 229.6 x 145.3 um, 33,345 um2) | R11 and R14 floorplans; sign-off's goals check not run on them |
-| clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; R14 register arrivals 427 to 594 ps at the tree stage | R10, `make utilization-skew`; R14 `make pnr-clock-image` |
-| routing overflow | none | none after 15 extra iterations in R15 (41.8% usage, M4 to M7 derated by 0.15, trial session); R14 stopped with 127 (52.3%) | R14, R15 |
-| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) and 50,536 (R15, 11,796 of them M2 end-of-line keep-outs) in the router's count | R10 `signoff` routing, drc and lvs; R11 and R15 router |
+| clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; register arrivals at the tree stage 427 to 594 ps (R14), 410 to 560 ps (R16), 507 to 584 ps (R17, delay buffers at early subtrees), 459 to 584 ps (R18) | R10, `make utilization-skew`; R14, R17 and R18 `make pnr-clock-image` |
+| routing overflow | none | none after 11 extra iterations in R18 (40.6% usage, 1,025,476 um); R14 stopped with 127 (52.3%) | R14, R15, R17, R18 |
+| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18, 7,031 of them M2 end-of-line keep-outs) in the router's count | R10 `signoff` routing, drc and lvs; R11, R15, R17 and R18 router |
 | scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, fault run and a fault in all eleven macros reported (zero-delay) | R13, `make bist-netlist` on R10's netlist |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 5006237 |
@@ -83,14 +86,12 @@ limits). `signoff --only lock` passes on the new limits in the working checkout.
 
 Open:
 
-- Detailed routing to the end, after four attempts. R15 cleared global route after the tree (delay cells for hold
-  repair: 3,858 cells against R14's 10,956; M4 to M7 derated by 0.15: no overflow after 15 extra iterations).
-  The router's initial pass then left 50,536 violations, led by end-of-line keep-outs (11,796) and shorts (4,803)
-  on M2, and its first search-and-repair pass reached 10% in 11 minutes at 10 threads. Padding after the tree, where 8,106
-  neighbouring cells abutted, did not help (51,580). 63% of the violations sit in the north band, where the core
-  ports meet the read crossbar, and the 0.54 um under each M5 strap holds a quarter of the M3, V3 and M4 ones, from
-  the rail-to-strap stacks. Next: the north band's load (placement guides for the crossbar and bank controls) and a
-  wider strap pitch, weighed against IR drop.
+- Detailed routing to the end, after five attempts. Global route after the tree clears (11 extra iterations in R18).
+  The router's initial pass left 45,160 violations in R18 with the M5 core straps at 10.8 um (48,147 in R17 at
+  5.4 um), led by M2 end-of-line keep-outs and shorts at the cell pins, two thirds in the north band, where the core
+  ports meet the read crossbar. Next: the north band's load (placement guides for the crossbar and bank controls)
+  and the router's search-and-repair to its end. The wider straps raised the mean static drop by 15% in a
+  comparison at placement (R18 record); the sign-off `ir` check has not run on them.
 - The port-facing entry gates met setup at R14's tree stage (+7.4 ps at worst, placement parasitics), because each
   core port's registers stayed under its pins once the placer's buffers were left out. R11 had -109.5 ps there. The
   routed figure is not known.
@@ -99,13 +100,11 @@ Open:
   flow now repairs input hold without a margin before routing and repairs what routing costs in an ECO stage on
   the routed, extracted database (`flow/eco_cells.tcl`). That stage has run only up to the router, in a trial on
   placement parasitics.
-- The clock tree. None of the trials was adopted: gate cloning raised the mean arrival by 115 ps, the tree builder's
-  `-balance_levels` changed nothing, and delay chains at early leaf nets cut the spread of register arrivals from
-  140 to 109 ps for 2,746 buffers and 70 ps more mean arrival, which the gates' enables lose. With the flow's
-  repair after it the entry gates ended 76 ps worse and hold repair added more buffers, not fewer (R11 record). In
-  R14 the store queues behind two levels of gates arrive earliest (mean 466 ps) and the event ring, scoreboard and
-  payload engine latest (530 to 548 ps). R15 kept R14's tree; on its global route's estimate the worst setup path,
-  a core 7 entry register into a bank 6 store queue, pays 172 ps of that spread.
+- The clock tree. Delay buffers at the roots of early subtrees (R17) halved the spread of register arrivals at the
+  tree stage (149 to 76 ps) for 28 buffers and about 55 ps more mean arrival, but on the global route's estimate
+  the north band's registers run late against the south band's store queues again (about 103 ps on the worst
+  path), and R18's placement left registers as early as 459 ps for a cause not yet found. Hold repair takes about
+  2,000 delay cells (2,202 in R17, 2,043 in R18).
 - ECO with new cells. `flow/eco_cells.tcl` is in the chain: it removes the wires of the nets that the new cells
   change and of the nets on cells within 1 um of them, and routes those again. On R10's wires the router stopped
   with DRT-1231 (a pin without access point) on pins that the ECO did not touch, and named a new pin in each pass
