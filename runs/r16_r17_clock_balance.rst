@@ -9,7 +9,7 @@ copy of R16's, so that the floorplan and placement stages were taken as built. B
 threads, side by side with other runs. The global route of R16 ran in a scratch session (``flow/route.tcl`` up to
 its global route database). The build folders of both runs were lost with the machine before their pictures were
 copied here; the figures below were read from their logs and reports while the runs went on. The tree stage of R17
-was run again from a clean build at 4347682 in the next session (below).
+was run again later from a clean build at 4347682 (below).
 
 Change
 ------
@@ -72,7 +72,7 @@ clock arrivals at SS):
      - about 85 minutes, 6 threads, side by side
      - not read
 
-The balancing halved the spread of register arrivals at the tree stage, within the issue's aim of about 80 ps,
+The balancing halved the spread of register arrivals at the tree stage, within the aim of about 80 ps,
 and cut the total setup miss with the tree built by 40%. It costs about 55 ps of mean insertion delay, which the
 gate enables and the port budgets must carry; the stage's setup repair still closed to -16.24 ps. Hold repair
 took as many cells as before (2,202 against 2,190): the input-port registers set the hold load, not the spread.

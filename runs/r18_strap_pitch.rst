@@ -70,7 +70,7 @@ Figures
      - -114.17 ps (-32,097 ps in all), -38.25 ps
 
 The R18 register arrivals reach down to 459.1 ps, although the balancing left every leaf mean at 505.5 ps or
-later; the picture shows which registers. The cause was not found in this session: the leaf means average the
+later; the picture shows which registers. The cause has not been found: the leaf means average the
 registers of a leaf, and the picture times each register after the stage's repairs.
 
 .. image:: images/r18_cts_clock.png
