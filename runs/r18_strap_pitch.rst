@@ -132,18 +132,24 @@ it rests on the SRAM model:
 .. list-table::
    :header-rows: 1
 
-   * - VDD
+   * -
      - R17's grid (5.4 um)
      - R18's grid (10.8 um)
-   * - worst drop
+   * - VDD worst drop
      - 14.4 mV (2.29%)
      - 12.3 mV (1.96%)
-   * - mean drop
+   * - VDD mean drop
      - 3.54 mV
      - 4.06 mV
+   * - VSS worst drop
+     - 9.62 mV (1.53%)
+     - 9.54 mV (1.51%)
+   * - VSS mean drop
+     - 3.50 mV
+     - 3.97 mV
 
-The mean drop rises by 15% with the longer rail runs. The worst drop is lower on R18's placement; where it lies
-was not read. The sign-off ``ir`` check at the workload's power has not run on the new grid.
+The mean drop rises by 13 to 15% with the longer rail runs. The worst drop is no higher on R18's placement; where
+it lies was not read. The sign-off ``ir`` check at the workload's power has not run on the new grid.
 
 Result
 ------

@@ -46,8 +46,8 @@ after the router's initial pass only, was -204.8 ps; on the global route's estim
 This README describes the flow of commit 407d64b and the documents after it. R18 is a clean build of 407d64b up to
 the router's initial pass (`ROUTE_END_ITER=0`); no `make signoff` has run through that flow, so no sign-off
 figures exist for it. The RTL is that of c643a2f, the frozen RTL of 5d539aa with the one change after the freeze
-that its specification note records. `make ci` passed on a clean clone of 407d64b (5 passed, 0 failed), and the
-commits after it change documents and run records only. Figures that rest on the SRAM models are estimates.
+that its specification note records. `make ci` passed on clean clones of 407d64b and 640b136 (5 passed, 0 failed each),
+and the commits after 640b136 change documents only. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -90,7 +90,7 @@ Open:
   The router's initial pass left 45,160 violations in R18 with the M5 core straps at 10.8 um (48,147 in R17 at
   5.4 um), led by M2 end-of-line keep-outs and shorts at the cell pins, two thirds in the north band, where the core
   ports meet the read crossbar. Next: the north band's load (placement guides for the crossbar and bank controls)
-  and the router's search-and-repair to its end. The wider straps raised the mean static drop by 15% in a
+  and the router's search-and-repair to its end. The wider straps raised the mean static drop by 13 to 15% in a
   comparison at placement (R18 record); the sign-off `ir` check has not run on them.
 - The port-facing entry gates met setup at R14's tree stage (+7.4 ps at worst, placement parasitics), because each
   core port's registers stayed under its pins once the placer's buffers were left out. R11 had -109.5 ps there. The
