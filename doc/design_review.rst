@@ -308,11 +308,13 @@ for the causes of the open sign-off items. Each finding below names the run that
        and 70 ps of mean arrival, which the gates' enables lose. ``make pnr-clock-image`` now draws the tree and the
        register arrivals. The tree stage now puts delay buffers in front of the highest subtrees whose leaves all
        arrive early against a window below the latest (28 buffers in R17), and hold repair uses the kit's delay
-       cells.
-     - R11 record, R14 clock picture, R15 tree stage, R16 to R18 tree stages
-     - open; register arrivals at the tree stage 410 to 560 ps in R16 and 507 to 584 ps in R17 (mean 481 and 535
-       ps); on R17's global route estimate the spread opens again to about 103 ps on the worst path; R18's
-       placement gave 459 to 584 ps, cause not found; hold cells 2,202 (R17) and 2,043 (R18)
+       cells. The setup repair after the balancing swapped the tree's root, trunk and delay buffers to SL (R18 and
+       R19); the tree's buffers are now kept from every repair after the balancing, and the stage stops if a tree
+       cell changes.
+     - R11 record, R14 clock picture, R15 tree stage, R16 to R20 tree stages
+     - open; register arrivals at the tree stage 410 to 560 ps in R16, 507 to 584 ps in R17, 459 to 584 ps in R18
+       and R19 (the swapped trunk) and 505 to 587 ps in R20 with the tree kept (mean 529 ps); hold cells 2,202
+       (R17), 2,043 (R19) and 1,979 (R20); not routed with the tree kept
    * - C-3
      - The router's initial pass left 38,170 violations in R10 with no global-route overflow, 10,518 of them
        end-of-line keep-outs on M2, so pin access and not capacity limits it. Hits gather at the M5 strap via
@@ -324,10 +326,11 @@ for the causes of the open sign-off items. Each finding below names the run that
        stays virtual (placed wire length 12% shorter), and the rails join the M5 straps by single-cut stacks, since
        28% of R11's M3 and M4 hits sat under the straps. The M5 core straps stand at 10.8 um, which halves the
        stacks.
-     - R11 routing, R14 and R15 global route, R15 router trials, R17 and R18 initial passes
+     - R11 routing, R14 and R15 global route, R15 router trials, R17 and R18 initial passes, R19 search-and-repair
      - open; the router's initial pass left 48,147 violations in R17 and 45,160 in R18 with the wider straps (in 23
        minutes against 65), no longer gathered under the straps; M2 end-of-line keep-outs and shorts at the cell
-       pins lead (7,031 and 4,393 in R18), two thirds in the north band; search-and-repair not run
+       pins lead (7,031 and 4,393 in R18), two thirds in the north band; the first search-and-repair pass took
+       R19 from 45,160 to 13,984 in 67 minutes, and later passes had not ended when this row was written
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).

@@ -424,6 +424,41 @@ read_constraints
 estimate_parasitics -placement
 report_stage 3_cts_built
 
+# THE TREE STAYS AS BALANCED
+# Without this, the setup repair below swapped 385 cells to faster thresholds in R18, the tree's root, trunk and
+# delay buffers among them, after the balancing had set every leaf mean at 505.5 ps or later: 1,542 of 10,519
+# registers then clocked before 490 ps, as early as 459.1 ps (R19 record). The tree's buffers are kept from
+# resizing and threshold swaps from here on; the flag is saved in the database, so the route stage and the ECO
+# stages keep them too. The clock gates are not flagged, since a flagged gate's enable pin cannot take a buffer
+# (RSZ-3006 in repair_design); the dont-use list bars every ICG master, so no repair can resize a gate either.
+set tree_cells [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^ICG} $master]} {
+        $inst setDoNotTouch 1
+      }
+      dict set tree_cells [$inst getName] $master
+    }
+  }
+}
+puts "Clock tree cells kept as built: [dict size $tree_cells]"
+proc tree_changes {tree_cells} {
+  set block [ord::get_db_block]
+  set changes {}
+  dict for {name master} $tree_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend changes "$name removed"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend changes "$name $master to [[$inst getMaster] getName]"
+    }
+  }
+  return $changes
+}
+
 # SETUP AND HOLD REPAIR
 # Setup at SS first, then hold at FF, then setup again for what the hold buffers cost. Hold repair that
 # weighs setup made no progress in 20 minutes on 7,800 endpoints, so it may ignore setup here.
@@ -460,6 +495,10 @@ dict for {master count} $hold_masters {
 }
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
+set changes [tree_changes $tree_cells]
+if {[llength $changes] > 0} {
+  error "the repairs changed [llength $changes] clock tree cells: [lrange $changes 0 9]"
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -181,3 +181,21 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 0, after 11 extra iterations
      - 45,160 router violations after the initial pass
      - not read
+   * - `R19 <r19_r20_route_and_tree.rst>`_
+     - 0805f0d (flow of 407d64b), clean ``make signoff``
+     - the stages up to the router as R18; the router's search-and-repair
+     - -60.63 (clock tree stage); -156.2 at global route
+     - -188.47 (clock tree stage)
+     - -18.74 (clock tree stage, FF)
+     - 0, after 11 extra iterations
+     - 45,160 after the initial pass, 13,984 after the first search-and-repair pass; later passes running
+     - not read
+   * - `R20 <r19_r20_route_and_tree.rst>`_
+     - tree stage of the next flow commit on R19's placement; global route in a scratch session
+     - the clock tree's buffers kept from the repairs after the balancing
+     - -18.49 (clock tree stage); -155.35 at global route
+     - -262.04 (clock tree stage)
+     - -8.65 (clock tree stage, FF)
+     - 0, after 10 extra iterations
+     - not routed
+     - not read
