@@ -6,7 +6,7 @@ the router's search-and-repair to its end (``ROUTE_END_ITER`` empty) and the flo
 12 for the router). R20 is the tree stage of the next flow commit (``flow/cts.tcl`` below) on R19's placement,
 copied into a second build folder, followed by the route stage's global route and electrical repair in a scratch
 session (``flow/route.tcl`` up to its global route database). The two ran side by side. R20 did not reach the
-router, since two router sessions do not fit in the machine's memory (R19's peaked at 31.3 GB).
+router, since two router runs do not fit in the machine's memory (R19's peaked at 31.3 GB).
 
 R19: the stages up to the router repeat R18
 -------------------------------------------

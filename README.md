@@ -35,19 +35,27 @@ R14, delay cells, layer adjustments and a padding trial in R15, and M5 core stra
 open. Global route is no longer the limit. The router is: its initial pass left 45,160 violations in R18 (48,147
 in R17), led by end-of-line keep-outs (7,031) and shorts (4,393) on M2 at the cell pins, two thirds in the north
 band. With half the rail-to-strap stacks the pass took 23 minutes against R17's 65, and the violations no longer
-gather under the straps. The router's search-and-repair has not run at the new outline.
+gather under the straps. R19, a clean `make signoff` of 0805f0d, ran the router's search-and-repair at the new
+outline for the first time: its first pass took the 45,160 violations to 13,984 in 67 minutes, and later passes
+were still running when this README was written.
 
 The clock tree stage now puts delay buffers in front of the highest clock subtrees whose registers all arrive
 early (R17, commit 4347682): on R16's placement the register arrivals at the tree stage went from 410 to 560 ps to
 507 to 584 ps, for 28 buffers and about 55 ps more mean arrival. Setup on the routed, extracted database of R17,
 after the router's initial pass only, was -204.8 ps; on the global route's estimate the spread opens again to about
-103 ps on the worst path. R18's new placement gave 459 to 584 ps at the tree stage, for a cause not yet found.
+103 ps on the worst path. R18's new placement gave 459 to 584 ps at the tree stage: the setup repair after the
+balancing had swapped the tree's root, trunk and delay buffers to SL (R19). The tree stage of commit 99c1dbc keeps
+the tree's buffers from every repair after the balancing; on R19's placement (R20) the register arrivals stay at
+505 to 587 ps (mean 529 ps), setup after the stage is -18.5 ps and hold -8.7 ps, for 1,979 hold cells. On the
+global route's estimate setup is -155.4 ps, as before: the worst path runs from a register on the one late leaf
+to an SRAM address pin, whose clock taps sit about 80 ps early on purpose.
 
-This README describes the flow of commit 407d64b and the documents after it. R18 is a clean build of 407d64b up to
-the router's initial pass (`ROUTE_END_ITER=0`); no `make signoff` has run through that flow, so no sign-off
-figures exist for it. The RTL is that of c643a2f, the frozen RTL of 5d539aa with the one change after the freeze
-that its specification note records. `make ci` passed on clean clones of 407d64b and 640b136 (5 passed, 0 failed each),
-and the commits after 640b136 change documents only. Figures that rest on the SRAM models are estimates.
+This README describes the flow of commit 99c1dbc and the documents after it. R18 is a clean build of 407d64b up to
+the router's initial pass (`ROUTE_END_ITER=0`), R19 a clean `make signoff` of the same flow that had not passed
+the router when this README was written, and R20 the tree stage of 99c1dbc on R19's placement with a global route
+after it; no sign-off figures exist for either flow. The RTL is that of c643a2f, the frozen RTL of 5d539aa with
+the one change after the freeze that its specification note records. `make ci` passed on clean clones of 407d64b and
+640b136 (5 passed, 0 failed each). Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,9 +71,9 @@ and the commits after 640b136 change documents only. Figures that rest on the SR
 | SRAM enables in idle | at most 2% of cycles for each macro | 0 of 8,000 cycles | R10 final netlist, `make sram-idle` |
 | static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 1.63% on VDD and on VSS (estimate, SRAM power by model); 2.01% on VDD at 1.25 times full load at SS | R10 `signoff` ir; R13 |
 | outline | at most 28,600 um2, 1.6:1 at 54% of cells and macros over the core | 211.9 x 134.2 um, 28,435 um2, 1.60:1 (R10: 229.6 x 145.3 um, 33,345 um2) | R11 and R14 floorplans; sign-off's goals check not run on them |
-| clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; register arrivals at the tree stage 427 to 594 ps (R14), 410 to 560 ps (R16), 507 to 584 ps (R17, delay buffers at early subtrees), 459 to 584 ps (R18) | R10, `make utilization-skew`; R14, R17 and R18 `make pnr-clock-image` |
-| routing overflow | none | none after 11 extra iterations in R18 (40.6% usage, 1,025,476 um); R14 stopped with 127 (52.3%) | R14, R15, R17, R18 |
-| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18, 7,031 of them M2 end-of-line keep-outs) in the router's count | R10 `signoff` routing, drc and lvs; R11, R15, R17 and R18 router |
+| clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; register arrivals at the tree stage 427 to 594 ps (R14), 410 to 560 ps (R16), 507 to 584 ps (R17, delay buffers at early subtrees), 459 to 584 ps (R18 and R19, trunk swapped to SL by the setup repair), 505 to 587 ps (R20, tree kept) | R10, `make utilization-skew`; R14, R17, R18 and R20 `make pnr-clock-image` |
+| routing overflow | none | none after 11 extra iterations in R18 and R19 (40.6% usage, 1,025,476 um) and 10 in R20 (40.5%, 1,022,720 um); R14 stopped with 127 (52.3%) | R14, R15, R17 to R20 |
+| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, and 13,984 after R19's first search-and-repair pass | R10 `signoff` routing, drc and lvs; R11, R15, R17, R18 and R19 router |
 | scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, fault run and a fault in all eleven macros reported (zero-delay) | R13, `make bist-netlist` on R10's netlist |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 5006237 |
@@ -89,8 +97,9 @@ Open:
 - Detailed routing to the end, after five attempts. Global route after the tree clears (11 extra iterations in R18).
   The router's initial pass left 45,160 violations in R18 with the M5 core straps at 10.8 um (48,147 in R17 at
   5.4 um), led by M2 end-of-line keep-outs and shorts at the cell pins, two thirds in the north band, where the core
-  ports meet the read crossbar. Next: the north band's load (placement guides for the crossbar and bank controls)
-  and the router's search-and-repair to its end. The wider straps raised the mean static drop by 13 to 15% in a
+  ports meet the read crossbar. The router's first search-and-repair pass took R19 to 13,984 in 67 minutes; its
+  later passes had not ended when this README was written. Next: the router's passes to their end, then the
+  north band's load (placement guides for the crossbar and bank controls) if they do not converge. The wider straps raised the mean static drop by 13 to 15% in a
   comparison at placement (R18 record); the sign-off `ir` check has not run on them.
 - The port-facing entry gates met setup at R14's tree stage (+7.4 ps at worst, placement parasitics), because each
   core port's registers stayed under its pins once the placer's buffers were left out. R11 had -109.5 ps there. The
@@ -103,8 +112,9 @@ Open:
 - The clock tree. Delay buffers at the roots of early subtrees (R17) halved the spread of register arrivals at the
   tree stage (149 to 76 ps) for 28 buffers and about 55 ps more mean arrival, but on the global route's estimate
   the north band's registers run late against the south band's store queues again (about 103 ps on the worst
-  path), and R18's placement left registers as early as 459 ps for a cause not yet found. Hold repair takes about
-  2,000 delay cells (2,202 in R17, 2,043 in R18).
+  path). R18's registers as early as 459 ps came from the setup repair's threshold swaps of the tree's trunk;
+  with the tree kept (R20) the arrivals stay at 505 to 587 ps. Hold repair takes about 2,000 delay cells (2,202
+  in R17, 2,043 in R18, 1,979 in R20). No run has routed the kept tree.
 - ECO with new cells. `flow/eco_cells.tcl` is in the chain: it removes the wires of the nets that the new cells
   change and of the nets on cells within 1 um of them, and routes those again. On R10's wires the router stopped
   with DRT-1231 (a pin without access point) on pins that the ECO did not touch, and named a new pin in each pass
