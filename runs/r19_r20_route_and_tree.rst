@@ -41,14 +41,17 @@ The first search-and-repair passes at the specification's outline, from the rout
      - 12:37:23
      - 31.3 GB
    * - 2
-     - 12,615 at 80% of the pass, 41:21 in
-     - running when this record was written
-     -
-     -
+     - 13,019
+     - 53:30
+     - 9:54:06
+     - 31.3 GB
 
 The initial pass took 49 minutes against R18's 23 with the same result: R20's tree stage and global route ran
-beside it. The first pass cut the violations by 69%. Whether the router reaches zero within its passes, and how
-long that takes, is not known yet; at about an hour a pass the router alone needs several hours.
+beside it. The first pass cut the violations by 69%, the second by 7%. After it, end-of-line keep-outs lead
+(3,246 on M2, 1,692 on M4, 946 on M3), then M2 shorts (1,094) and end-of-line spacing (817); 333 M1 spacing
+violations stay nearly as they were (352 after the first pass); M1 is not among the signal layers, and their
+cause has not been read. At about an hour a pass and 7% a pass, the router would not reach zero within a working day. The third
+pass was running when this record was written.
 
 R20: the tree kept as balanced
 ------------------------------
