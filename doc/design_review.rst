@@ -329,8 +329,8 @@ for the causes of the open sign-off items. Each finding below names the run that
      - R11 routing, R14 and R15 global route, R15 router trials, R17 and R18 initial passes, R19 search-and-repair
      - open; the router's initial pass left 48,147 violations in R17 and 45,160 in R18 with the wider straps (in 23
        minutes against 65), no longer gathered under the straps; M2 end-of-line keep-outs and shorts at the cell
-       pins lead (7,031 and 4,393 in R18), two thirds in the north band; the first two search-and-repair passes took
-       R19 from 45,160 to 13,984 and 13,019, about an hour each, so the router does not converge at that rate
+       pins lead (7,031 and 4,393 in R18), two thirds in the north band; R19's search-and-repair passes took
+       45,160 to 13,984, 13,019, 2,182, 905, 412 and 290 in 3 hours 47 minutes with the initial pass, still running
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).

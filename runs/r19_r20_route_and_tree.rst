@@ -45,13 +45,34 @@ The first search-and-repair passes at the specification's outline, from the rout
      - 53:30
      - 9:54:06
      - 31.3 GB
+   * - 3
+     - 2,182
+     - 31:54
+     - 5:59:09
+     - 31.3 GB
+   * - 4
+     - 905
+     - 12:13
+     - 1:50:03
+     - 31.3 GB
+   * - 5
+     - 412
+     - 6:46
+     - 0:45:10
+     - 31.3 GB
+   * - 6
+     - 290
+     - 5:25
+     - 0:22:24
+     - 31.3 GB
 
 The initial pass took 49 minutes against R18's 23 with the same result: R20's tree stage and global route ran
-beside it. The first pass cut the violations by 69%, the second by 7%. After it, end-of-line keep-outs lead
-(3,246 on M2, 1,692 on M4, 946 on M3), then M2 shorts (1,094) and end-of-line spacing (817); 333 M1 spacing
-violations stay nearly as they were (352 after the first pass); M1 is not among the signal layers, and their
-cause has not been read. At about an hour a pass and 7% a pass, the router would not reach zero within a working day. The third
-pass was running when this record was written.
+beside it. The first pass cut the violations by 69%, the second by 7%, and from the third pass on they fell
+fast: 2,182, 905, 412 and 290 after passes 3 to 6, each pass
+shorter than the one before. After the second pass, end-of-line keep-outs led (3,246
+on M2, 1,692 on M4, 946 on M3) beside 333 M1 spacing violations; after the sixth, 290 remain (84 M2 end-of-line
+keep-outs, 37 M2 shorts, 23 M3 shorts), none on M1. The initial pass and passes 1 to 6 took 3 hours 47
+minutes together, and the router was still running when this record was written.
 
 R20: the tree kept as balanced
 ------------------------------

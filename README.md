@@ -36,9 +36,9 @@ open. Global route is no longer the limit. The router is: its initial pass left 
 in R17), led by end-of-line keep-outs (7,031) and shorts (4,393) on M2 at the cell pins, two thirds in the north
 band. With half the rail-to-strap stacks the pass took 23 minutes against R17's 65, and the violations no longer
 gather under the straps. R19, a clean `make signoff` of 0805f0d, ran the router's search-and-repair at the new
-outline for the first time: its first pass took the 45,160 violations to 13,984 in 67 minutes, its second to 13,019
-in 54 minutes, led by end-of-line keep-outs on M2, M4 and M3. At that rate the router does not converge within a
-working day, so the pin access in the north band stays the cause to remove.
+outline for the first time: its passes left 13,984, 13,019, 2,182, 905, 412 and 290 violations, the first two in
+about an hour each and the sixth in 5 minutes, 3 hours 47 minutes in all with the initial pass. The router
+was still running when this README was written; whether it reaches zero is not known yet.
 
 The clock tree stage now puts delay buffers in front of the highest clock subtrees whose registers all arrive
 early (R17, commit 4347682): on R16's placement the register arrivals at the tree stage went from 410 to 560 ps to
@@ -74,7 +74,7 @@ and 26f095d (5 passed, 0 failed each), and the commits after 26f095d change docu
 | outline | at most 28,600 um2, 1.6:1 at 54% of cells and macros over the core | 211.9 x 134.2 um, 28,435 um2, 1.60:1 (R10: 229.6 x 145.3 um, 33,345 um2) | R11 and R14 floorplans; sign-off's goals check not run on them |
 | clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; register arrivals at the tree stage 427 to 594 ps (R14), 410 to 560 ps (R16), 507 to 584 ps (R17, delay buffers at early subtrees), 459 to 584 ps (R18 and R19, trunk swapped to SL by the setup repair), 505 to 587 ps (R20, tree kept) | R10, `make utilization-skew`; R14, R17, R18 and R20 `make pnr-clock-image` |
 | routing overflow | none | none after 11 extra iterations in R18 and R19 (40.6% usage, 1,025,476 um) and 10 in R20 (40.5%, 1,022,720 um); R14 stopped with 127 (52.3%) | R14, R15, R17 to R20 |
-| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984 and 13,019 after R19's first two search-and-repair passes | R10 `signoff` routing, drc and lvs; R11, R15, R17, R18 and R19 router |
+| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984, 13,019, 2,182, 905, 412 and 290 after R19's first six search-and-repair passes | R10 `signoff` routing, drc and lvs; R11, R15, R17, R18 and R19 router |
 | scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, fault run and a fault in all eleven macros reported (zero-delay) | R13, `make bist-netlist` on R10's netlist |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 5006237 |
@@ -98,9 +98,9 @@ Open:
 - Detailed routing to the end, after five attempts. Global route after the tree clears (11 extra iterations in R18).
   The router's initial pass left 45,160 violations in R18 with the M5 core straps at 10.8 um (48,147 in R17 at
   5.4 um), led by M2 end-of-line keep-outs and shorts at the cell pins, two thirds in the north band, where the core
-  ports meet the read crossbar. The router's first two search-and-repair passes took R19 to 13,984 and 13,019,
-  about an hour each, so it does not converge at that rate. Next: the router's passes to their end, then the
-  north band's load (placement guides for the crossbar and bank controls) if they do not converge. The wider straps raised the mean static drop by 13 to 15% in a
+  ports meet the read crossbar. R19's search-and-repair passes took that to 290 after the sixth pass, 3 hours
+  47 minutes in all with the initial pass, and were still running when this README was written. Next: the router's passes to their end, then the
+  north band's load (placement guides for the crossbar and bank controls) if they do not reach zero. The wider straps raised the mean static drop by 13 to 15% in a
   comparison at placement (R18 record); the sign-off `ir` check has not run on them.
 - The port-facing entry gates met setup at R14's tree stage (+7.4 ps at worst, placement parasitics), because each
   core port's registers stayed under its pins once the placer's buffers were left out. R11 had -109.5 ps there. The
