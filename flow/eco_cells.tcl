@@ -9,7 +9,7 @@ source [file dirname [info script]]/common.tcl
 # A new cell can take the access point of a pin beside it, and the router then stops with DRT-1231 on a net that
 # was not touched (R14 record). The nets of every cell within a micron of a new cell, in its row and the rows
 # beside it, are therefore routed again too. Pins that the router names in DRT-1231 regardless can be given in
-# ECO_EXTRA_PINS (instance/pin, space-separated) for a second attempt.
+# ECO_EXTRA_PINS (instance/pin, space-separated); flow/eco_cells.sh does that by itself.
 
 set ::clock_tree_built 1
 load_stage $pnr_dir/4_eco.odb
@@ -161,8 +161,12 @@ foreach inst [$block getInsts] {
 }
 set named_nets 0
 if {[info exists ::env(ECO_EXTRA_PINS)]} {
-  foreach pin $::env(ECO_EXTRA_PINS) {
+  # Names as the router prints them, with escaped brackets; split on white space only, not as a Tcl list
+  foreach pin [regexp -all -inline {\S+} $::env(ECO_EXTRA_PINS)] {
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL"} {
       error "eco_cells: no pin $pin"
     }

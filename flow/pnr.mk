@@ -105,8 +105,8 @@ $(PNR_DIR)/4_eco.odb: $(PNR_DIR)/4_eco_swaps.txt $(call PNR_STAMP,flow/eco_apply
 	$(OPENROAD_PYTHON) flow/eco_apply.py $(PNR_DIR)/4_route.odb $< $@ > $(PNR_DIR)/logs/4_eco_apply.log 2>&1; \
 	  status=$$?; cat $(PNR_DIR)/logs/4_eco_apply.log; exit $$status
 
-$(PNR_DIR)/4_eco_cells.odb: $(PNR_DIR)/4_eco.odb $(call PNR_STAMP,flow/eco_cells.tcl)
-	$(OPENROAD) -log $(PNR_DIR)/logs/4_eco_cells.log flow/eco_cells.tcl
+$(PNR_DIR)/4_eco_cells.odb: $(PNR_DIR)/4_eco.odb $(call PNR_STAMP,flow/eco_cells.tcl) $(call PNR_STAMP,flow/eco_cells.sh)
+	flow/eco_cells.sh $(PNR_DIR) $(OPENROAD)
 
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/4_eco_cells.odb $(call PNR_STAMP,flow/final.tcl)
 	$(OPENROAD) -log $(PNR_DIR)/logs/5_final.log flow/final.tcl
