@@ -1,10 +1,16 @@
 source [file dirname [info script]]/common.tcl
 
 # ECO WITH NEW CELLS ON THE ROUTED DATABASE
-# Hold repair on the extracted parasitics of the routed wires, after the threshold swaps of flow/eco.tcl. Hold
-# buffers are new cells, so this stage places them, removes the wires of every net that they change and of the
-# nets on cells beside them, and routes those nets again from an incremental global route. The wires of all other
-# nets stay as routed. With no hold miss within the margin the database is written unchanged and nothing is routed.
+# Setup repair by every move, then hold repair, on the extracted parasitics of the routed wires, after the
+# threshold swaps of flow/eco.tcl. Sized, new and moved cells change nets, so this stage places them, removes the
+# wires of every net that they change and of the nets on cells beside them, and routes those nets again from an
+# incremental global route. The wires of all other nets stay as routed. With no setup miss and no hold miss
+# within the margin the database is written unchanged and nothing is routed.
+#
+# The threshold swaps alone took R20's tree database, on its global route's parasitics, from -147.3 to -29.4 ps
+# of setup at SS; what they leave is a few paths from one register (core 6's read pointer), which need sizing or
+# buffers. With the incremental global route kept up to date, each repair move costs about 18 s (same trial), so
+# the setup repair is bounded by a number of iterations (setup_moves).
 #
 # A new cell can take the access point of a pin beside it, and the router then stops with DRT-1231 on a net that
 # was not touched (R14 record). The nets of every cell within a micron of a new cell, in its row and the rows
@@ -32,12 +38,24 @@ report_stage 4_eco_cells_before
 # Sign-off checks hold without a margin; the ECO keeps 5 ps of it for the difference between this session's
 # timing and sign-off's
 set hold_margin 5
+set setup_moves 120
 set worst_hold [sta::worst_slack -min]
-puts [format "eco_cells: worst hold slack %.1f ps before the ECO" $worst_hold]
-if {$worst_hold >= $hold_margin} {
-  puts "eco_cells: no hold miss within $hold_margin ps; the database is written unchanged"
+set worst_setup [sta::worst_slack -max]
+puts [format "eco_cells: worst setup slack %.1f ps and hold slack %.1f ps before the ECO" $worst_setup $worst_hold]
+if {$worst_hold >= $hold_margin && $worst_setup >= 0} {
+  puts "eco_cells: no setup miss and no hold miss within $hold_margin ps; the database is written unchanged"
   write_db $pnr_dir/4_eco_cells.odb
   exit
+}
+
+# The clock tree stays as built and balanced (see flow/eco.tcl)
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 proc signal_nets {block} {
@@ -77,6 +95,12 @@ proc snapshot {block} {
 remove_fillers
 set before [snapshot $block]
 global_route -start_incremental
+
+# SETUP REPAIR
+if {$worst_setup < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_moves
+  report_stage 4_eco_cells_setup
+}
 
 # HOLD REPAIR
 # With the kit's RVT delay cells, as at the clock tree stage. Setup is weighed here, since the routed setup
