@@ -30,9 +30,10 @@ if not components:
     sys.exit(f"ERROR: no placed components in {source}")
 
 # CELLS BY UNIT
-# Each standard cell takes the colour of its top-level unit, so the bands of the floorplan show;
-# macros are grey and cells that belong to no unit (buffers, taps) light grey.
-palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0xbcbd22, 0x17becf, 0x7f7f7f,
+# Each standard cell takes the colour of its top-level unit, so the bands of the floorplan show; macros are grey.
+# Flat synthesis keeps the unit in the names of registers and clock gates only: combinational cells (named _N_),
+# the flow's buffers and taps carry none and are light grey, so a unit's colour marks its registers.
+palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0xbcbd22, 0x17becf, 0xffd700,
            0x393b79, 0x637939, 0x8c6d31, 0x843c39]
 picture = klayout.db.Layout()
 picture.dbu = 1 / scale
@@ -67,7 +68,7 @@ for unit, layer_index in units.items():
 labels = picture.layer(4, 0)
 step = (die_box[3] - die_box[1]) // 24
 x = die_box[2] + step
-entries = [(unit, units[unit]) for unit in sorted(units)] + [("macros", macro_layer), ("other cells", loose)]
+entries = [(unit, units[unit]) for unit in sorted(units)] + [("macros", macro_layer), ("logic, buffers, taps", loose)]
 for index, (unit, layer_index) in enumerate(entries):
     y = die_box[3] - (index + 1) * step
     top.shapes(layer_index).insert(klayout.db.Box(x, y, x + step * 6 // 10, y + step * 6 // 10))
