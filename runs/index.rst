@@ -188,7 +188,7 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - -188.47 (clock tree stage)
      - -18.74 (clock tree stage, FF)
      - 0, after 11 extra iterations
-     - 45,160 after the initial pass, 13,984, 13,019, 2,182, 905, 412 and 290 after search-and-repair passes 1 to 6; still running
+     - 45,160 after the initial pass, 13,984, 13,019, 2,182, 905, 412, 290 and 197 after search-and-repair passes 1 to 7; stopped in the eighth
      - not read
    * - `R20 <r19_r20_route_and_tree.rst>`_
      - tree stage of the next flow commit on R19's placement; global route in a scratch session

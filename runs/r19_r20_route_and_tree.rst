@@ -65,6 +65,11 @@ The first search-and-repair passes at the specification's outline, from the rout
      - 5:25
      - 0:22:24
      - 31.3 GB
+   * - 7
+     - 197
+     - 6:12
+     - 0:18:45
+     - 31.3 GB
 
 The initial pass took 49 minutes against R18's 23 with the same result: R20's tree stage and global route ran
 beside it. The first pass cut the violations by 69%, the second by 7%, and from the third pass on they fell
@@ -72,7 +77,8 @@ fast: 2,182, 905, 412 and 290 after passes 3 to 6, each pass
 shorter than the one before. After the second pass, end-of-line keep-outs led (3,246
 on M2, 1,692 on M4, 946 on M3) beside 333 M1 spacing violations; after the sixth, 290 remain (84 M2 end-of-line
 keep-outs, 37 M2 shorts, 23 M3 shorts), none on M1. The initial pass and passes 1 to 6 took 3 hours 47
-minutes together, and the router was still running when this record was written.
+minutes together. The seventh pass left 197 in 6 minutes, and the run was stopped 2 minutes into the eighth,
+when its working time ended; R19 has no routed database. R21 routes R20's database to the end.
 
 R20: the tree kept as balanced
 ------------------------------
