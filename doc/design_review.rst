@@ -326,11 +326,13 @@ for the causes of the open sign-off items. Each finding below names the run that
        stays virtual (placed wire length 12% shorter), and the rails join the M5 straps by single-cut stacks, since
        28% of R11's M3 and M4 hits sat under the straps. The M5 core straps stand at 10.8 um, which halves the
        stacks.
-     - R11 routing, R14 and R15 global route, R15 router trials, R17 and R18 initial passes, R19 search-and-repair
+     - R11 routing, R14 and R15 global route, R15 router trials, R17 and R18 initial passes, R19 and R21
+       search-and-repair, R21 global route trial with M2 and M3 derated further
      - open; the router's initial pass left 48,147 violations in R17 and 45,160 in R18 with the wider straps (in 23
        minutes against 65), no longer gathered under the straps; M2 end-of-line keep-outs and shorts at the cell
        pins lead (7,031 and 4,393 in R18), two thirds in the north band; R19's search-and-repair passes took
-       45,160 to 13,984, 13,019, 2,182, 905, 412 and 290 in 3 hours 47 minutes with the initial pass, still running
+       45,160 to 13,984, 13,019, 2,182, 905, 412, 290 and 197, and R21's took 45,174 to 22 after twelve passes in
+       4 hours 56 minutes, still running; the router's time, not its result, is what stays open
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).
@@ -352,11 +354,15 @@ for the causes of the open sign-off items. Each finding below names the run that
      - The ECO stage can only swap thresholds, because the ECO that adds cells did not route (1.38 million
        violations in R09).
      - moderate
-     - ``flow/eco_cells.tcl`` repairs hold with new cells after the threshold swaps, removes the wires of the nets
-       that they change and of the nets on cells within 1 um of them, and routes those from an incremental global
-       route. On R10's wires the router stopped with DRT-1231 on pins that the ECO did not touch.
-     - R11 and R14 records, R15 trial up to the router
-     - open; the stage has not run on a routed database
+     - ``flow/eco_cells.tcl`` repairs setup by every move (at most 120 iterations) and then hold with new cells
+       after the threshold swaps, removes the wires of the nets that the changed cells touch and of the nets on
+       cells within 1 um of them, and routes those from an incremental global route. On R10's wires the router
+       stopped with DRT-1231 on pins that the ECO did not touch; ``flow/eco_cells.sh`` starts the stage again with
+       the named pins' nets as well, up to four sessions. On R20's global-route parasitics threshold swaps alone
+       left -29.4 ps of setup from -147.3 ps (R21 trial).
+     - R11 and R14 records, R15 trial up to the router, R21 trials; the retry script on a stand-in command that
+       names a pin once and then again
+     - open; the stage has not run on a routed database (R21 had not reached it)
    * - C-7
      - The bank controls fill the south band while the core ports sit in the north, so the load request and grant
        loop crosses the bank row twice, and the north band holds the DRC hot spot.

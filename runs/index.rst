@@ -199,3 +199,21 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 0, after 10 extra iterations
      - not routed
      - not read
+   * - `R21 <r21_routed_eco.rst>`_
+     - route stage of 99c1dbc on R20's database, ECO stages of d675e0a; working build
+     - the router's search-and-repair on the kept tree; trials of setup repair on the global route's parasitics
+     - -155.35 at global route; -29.4 after threshold swaps alone on its parasitics (trial)
+     - -39,921.64 at global route
+     - -49.72 at global route (FF)
+     - 0, after 10 extra iterations
+     - 45,174 after the initial pass, 22 after twelve search-and-repair passes (4 h 56 min); still running
+     - not read
+   * - `R22 <r21_routed_eco.rst>`_
+     - d675e0a, clean build to the tree stage
+     - synthesis, placement and tree stage, byte for byte R20's databases
+     - -18.49 (clock tree stage)
+     - -262.04 (clock tree stage)
+     - -8.65 (clock tree stage, FF)
+     - 
+     - 
+     - 

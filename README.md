@@ -17,46 +17,41 @@ notes for the cluster owner `doc/integration.rst`, and the findings of the revie
 
 **The block is not signed off.** The last whole `make signoff` is R10 (commit b0daebd, `ROUTE_END_ITER=0`, at the
 old outline): 22 checks pass, and routing, drc, lvs, slack, clocks and electrical are open. The locked limits now
-also hold the specification's outline, a die of at most 28,600 um2, which R10's 33,345 um2 misses.
+also hold the specification's outline, a die of at most 28,600 um2, which R10's 33,345 um2 misses. Since R11 the
+floorplan is 211.9 x 134.2 um (28,435 um2), and no sign-off run has read a layout at that outline.
 
-R11 (commit 5aaa898) was the first build at that outline: 211.9 x 134.2 um, 28,435 um2. It ended with the router's
-initial pass (54,626 violations). R14 (commit 535ab83) kept the placer's own timing repair virtual and joined the
-rails to the M5 straps by single-cut stacks, but its global route after the tree stopped with 127 units of
-overflow. Both were clean `make signoff` runs from clones beside the locked limits. R15 restarted from R14's
-placement in trial sessions: hold repair with the kit's delay cells cut the tree stage's hold cells from 10,956 to
-3,858, and global route with M4 to M7 derated by 0.15 cleared its overflow after 15 extra iterations in 9 minutes.
-The router's initial pass then left 50,536 violations (51,580 with padding after the tree), and one
-search-and-repair pass takes about 100 minutes, so no routed database exists at the new outline. Every miss stands
-in `signoff/pending`, with R10's figures and those of R11, R14 and R15 where they have them.
+Routing is the item that holds everything else back. At the new outline the router's initial pass leaves about
+45,000 violations (45,160 in R18 and R19, 45,174 in R21), led by end-of-line keep-outs and shorts on M2 at the cell
+pins, two thirds in the north band, with no global-route overflow. Its search-and-repair does bring them down: R19
+(a clean `make signoff` of 0805f0d) reached 197 after seven passes before its working time ended. R21 routes R20's
+tree database (the tree stage of 99c1dbc on R19's placement, the tree kept as balanced) with the same route stage:
+45,174 after the initial pass, then 14,369, 13,189, 2,541, 874 and so on down to 22 after the twelfth pass, 4 hours
+56 minutes in all, and it was still running when this README was written. The router alone thus needs about five
+hours here, against the goal of about two, so that a whole `make signoff` fits in about five, and M2 and M3 derated
+further at global route (0.5 and 0.35) did not clear overflow in an hour (R21 trial), so the router's time stays
+open.
 
-Routing is the item that holds everything else back. It has had five attempts at its causes (fill after the router
-and a layer adjustment trial in R08, the free site beside each cell in R11, the placement and rail-stack changes in
-R14, delay cells, layer adjustments and a padding trial in R15, and M5 core straps at 10.8 um in R18) and is still
-open. Global route is no longer the limit. The router is: its initial pass left 45,160 violations in R18 (48,147
-in R17), led by end-of-line keep-outs (7,031) and shorts (4,393) on M2 at the cell pins, two thirds in the north
-band. With half the rail-to-strap stacks the pass took 23 minutes against R17's 65, and the violations no longer
-gather under the straps. R19, a clean `make signoff` of 0805f0d, ran the router's search-and-repair at the new
-outline for the first time: its passes left 13,984, 13,019, 2,182, 905, 412 and 290 violations, the first two in
-about an hour each and the sixth in 5 minutes, 3 hours 47 minutes in all with the initial pass. The router
-was still running when this README was written; whether it reaches zero is not known yet.
+Setup on the global route's estimate is -155.4 ps (R20, R21). Most misses are in data paths, not clock spread:
+trials on R20's global-route parasitics (R21 record) found 1,164 endpoints below zero, mostly from core ports 6 and
+7 into the bank store queues and macros, and threshold swaps alone, the sequence of the swap ECO, took the worst
+from -147.3 to -29.4 ps (TNS -22,379 to -162 ps) with 291 swaps. What is left starts at one register (core 6's read
+pointer), so the ECO with new cells now repairs setup by every move, bounded to 120 iterations, before it repairs
+hold; it also starts again by itself when the router stops with DRT-1231 on a pin without access point
+(`flow/eco_cells.sh`). Hold on the same parasitics misses at 69 endpoints (-50.3 ps at worst, a scan path). The ECO
+stages on the routed database had not started when this README was written, so routed setup and hold are not known.
 
-The clock tree stage now puts delay buffers in front of the highest clock subtrees whose registers all arrive
-early (R17, commit 4347682): on R16's placement the register arrivals at the tree stage went from 410 to 560 ps to
-507 to 584 ps, for 28 buffers and about 55 ps more mean arrival. Setup on the routed, extracted database of R17,
-after the router's initial pass only, was -204.8 ps; on the global route's estimate the spread opens again to about
-103 ps on the worst path. R18's new placement gave 459 to 584 ps at the tree stage: the setup repair after the
-balancing had swapped the tree's root, trunk and delay buffers to SL (R19). The tree stage of commit 99c1dbc keeps
-the tree's buffers from every repair after the balancing; on R19's placement (R20) the register arrivals stay at
-505 to 587 ps (mean 529 ps), setup after the stage is -18.5 ps and hold -8.7 ps, for 1,979 hold cells. On the
-global route's estimate setup is -155.4 ps, as before: the worst path runs from a register on the one late leaf
-to an SRAM address pin, whose clock taps sit about 80 ps early on purpose.
+The clock tree stage keeps the tree's buffers from every repair after the balancing (commit 99c1dbc): on R19's
+placement (R20) the register arrivals at the tree stage are 505 to 587 ps (mean 529 ps), setup after the stage -18.5
+ps and hold -8.7 ps, for 1,979 hold cells.
 
-This README describes the flow of commit 99c1dbc and the documents after it. R18 is a clean build of 407d64b up to
-the router's initial pass (`ROUTE_END_ITER=0`), R19 a clean `make signoff` of the same flow that had not passed
-the router when this README was written, and R20 the tree stage of 99c1dbc on R19's placement with a global route
-after it; no sign-off figures exist for either flow. The RTL is that of c643a2f, the frozen RTL of 5d539aa with
-the one change after the freeze that its specification note records. `make ci` passed on clean clones of 407d64b, 640b136
-and 26f095d (5 passed, 0 failed each), and the commits after 26f095d change documents only. Figures that rest on the SRAM models are estimates.
+This README describes the flow of commit d675e0a and the documents after it. R19 is a clean `make signoff` of
+0805f0d (the flow of 407d64b) that stopped in the router; R20 is the tree stage of 99c1dbc on R19's placement; R21
+is the route stage of 99c1dbc (unchanged since) on R20's database, followed by the ECO stages of d675e0a, in the
+working build and not from a clean checkout. No sign-off figures exist for these flows. A clean build of d675e0a up
+to the tree stage (R22) ran beside R21: its netlist, placement and tree databases are byte for byte R20's. The RTL is that of c643a2f, the frozen RTL of
+5d539aa with the one change after the freeze that its specification note records. `make ci` passed on clean clones
+of cbc2d1d and d675e0a (5 passed, 0 failed each), and the commits after d675e0a change documents only. Figures that
+rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -73,8 +68,8 @@ and 26f095d (5 passed, 0 failed each), and the commits after 26f095d change docu
 | static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | 1.63% on VDD and on VSS (estimate, SRAM power by model); 2.01% on VDD at 1.25 times full load at SS | R10 `signoff` ir; R13 |
 | outline | at most 28,600 um2, 1.6:1 at 54% of cells and macros over the core | 211.9 x 134.2 um, 28,435 um2, 1.60:1 (R10: 229.6 x 145.3 um, 33,345 um2) | R11 and R14 floorplans; sign-off's goals check not run on them |
 | clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; register arrivals at the tree stage 427 to 594 ps (R14), 410 to 560 ps (R16), 507 to 584 ps (R17, delay buffers at early subtrees), 459 to 584 ps (R18 and R19, trunk swapped to SL by the setup repair), 505 to 587 ps (R20, tree kept) | R10, `make utilization-skew`; R14, R17, R18 and R20 `make pnr-clock-image` |
-| routing overflow | none | none after 11 extra iterations in R18 and R19 (40.6% usage, 1,025,476 um) and 10 in R20 (40.5%, 1,022,720 um); R14 stopped with 127 (52.3%) | R14, R15, R17 to R20 |
-| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984, 13,019, 2,182, 905, 412 and 290 after R19's first six search-and-repair passes | R10 `signoff` routing, drc and lvs; R11, R15, R17, R18 and R19 router |
+| routing overflow | none | none after 11 extra iterations in R18 and R19 (40.6% usage, 1,025,476 um) and 10 in R20 and R21 (40.5%, 1,022,720 um); R14 stopped with 127 (52.3%) | R14, R15, R17 to R20 |
+| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984, 13,019, 2,182, 905, 412, 290 and 197 after R19's first seven search-and-repair passes; R21 45,174, then 22 after twelve passes (4 h 56 min), still running | R10 `signoff` routing, drc and lvs; R11, R15, R17 to R19 and R21 router |
 | scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, fault run and a fault in all eleven macros reported (zero-delay) | R13, `make bist-netlist` on R10's netlist |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 5006237 |
@@ -98,9 +93,10 @@ Open:
 - Detailed routing to the end, after five attempts. Global route after the tree clears (11 extra iterations in R18).
   The router's initial pass left 45,160 violations in R18 with the M5 core straps at 10.8 um (48,147 in R17 at
   5.4 um), led by M2 end-of-line keep-outs and shorts at the cell pins, two thirds in the north band, where the core
-  ports meet the read crossbar. R19's search-and-repair passes took that to 290 after the sixth pass, 3 hours
-  47 minutes in all with the initial pass, and were still running when this README was written. Next: the router's passes to their end, then the
-  north band's load (placement guides for the crossbar and bank controls) if they do not reach zero. The wider straps raised the mean static drop by 13 to 15% in a
+  ports meet the read crossbar. R21's search-and-repair passes took 45,174 to 22 after the twelfth pass, 4 hours
+  56 minutes in all with the initial pass, and were still running when this README was written. The router's
+  time is the open part: about five hours against the goal of about two. A candidate not yet tried: the north
+  band's load (placement guides for the crossbar and bank controls). The wider straps raised the mean static drop by 13 to 15% in a
   comparison at placement (R18 record); the sign-off `ir` check has not run on them.
 - The port-facing entry gates met setup at R14's tree stage (+7.4 ps at worst, placement parasitics), because each
   core port's registers stayed under its pins once the placer's buffers were left out. R11 had -109.5 ps there. The
@@ -116,10 +112,12 @@ Open:
   path). R18's registers as early as 459 ps came from the setup repair's threshold swaps of the tree's trunk;
   with the tree kept (R20) the arrivals stay at 505 to 587 ps. Hold repair takes about 2,000 delay cells (2,202
   in R17, 2,043 in R18, 1,979 in R20). No run has routed the kept tree.
-- ECO with new cells. `flow/eco_cells.tcl` is in the chain: it removes the wires of the nets that the new cells
-  change and of the nets on cells within 1 um of them, and routes those again. On R10's wires the router stopped
-  with DRT-1231 (a pin without access point) on pins that the ECO did not touch, and named a new pin in each pass
-  after their nets were routed again (R14 record). How the stage fares on a clean route is not known.
+- ECO with new cells. `flow/eco_cells.tcl` is in the chain: it repairs setup by every move (at most 120
+  iterations) and then hold, removes the wires of the nets that the changed cells touch and of the nets on cells
+  within 1 um of them, and routes those again. On R10's wires the router stopped with DRT-1231 (a pin without
+  access point) on pins that the ECO did not touch, and named a new pin in each pass after their nets were routed
+  again (R14 record); `flow/eco_cells.sh` now starts the stage again with those pins' nets, up to four sessions.
+  How the stage fares on a clean route is not known: R21 had not reached it when this README was written.
 - Mutant 95 (the status sink's acknowledge inverted) survives. It only delays the status capture by one `hclk`
   edge, the same as a legal three-edge crossing, so no test that follows the specification can kill it.
 - The power ratios are held at TT. At SS and 100 C leakage is 46% of idle power and the ratios are 18.9% and 40.4%.
