@@ -332,7 +332,7 @@ for the causes of the open sign-off items. Each finding below names the run that
        minutes against 65), no longer gathered under the straps; M2 end-of-line keep-outs and shorts at the cell
        pins lead (7,031 and 4,393 in R18), two thirds in the north band; R19's search-and-repair passes took
        45,160 to 13,984, 13,019, 2,182, 905, 412, 290 and 197, and R21's took 45,174 to 22 after twelve passes in
-       4 hours 56 minutes, still running; the router's time, not its result, is what stays open
+       4 hours 56 minutes and stalled at 17 after sixteen, still running; the router's time, not its result, is what stays open
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).

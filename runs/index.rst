@@ -206,7 +206,7 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - -39,921.64 at global route
      - -49.72 at global route (FF)
      - 0, after 10 extra iterations
-     - 45,174 after the initial pass, 22 after twelve search-and-repair passes (4 h 56 min); still running
+     - 45,174 after the initial pass, 22 after twelve search-and-repair passes (4 h 56 min), 17 after the sixteenth; still running
      - not read
    * - `R22 <r21_routed_eco.rst>`_
      - d675e0a, clean build to the tree stage

@@ -77,11 +77,32 @@ log:
      - 22
      - 4:57
      - 0:10:19
+   * - 13
+     - 18
+     - 5:22
+     - 0:09:38
+   * - 14
+     - 18
+     - 4:54
+     - 0:09:30
+   * - 15
+     - 17
+     - 5:08
+     - 0:10:08
+   * - 16
+     - 17
+     - 5:17
+     - 0:10:38
 
 Peak memory was 30.6 GB. The trials below, two CI runs and the first stages of R22 ran beside the router, so its
 times are longer than they would be alone (R19's second and third passes took 53 and 32 minutes against 61 and
-42 here). The initial pass and the first twelve passes took 4 hours 56 minutes. The router was still running, in
-its thirteenth pass with 18 violations at 60% of it, when this record was written; the ECO stages had not started.
+42 here). The initial pass and the first twelve passes took 4 hours 56 minutes. From the thirteenth pass on the router
+works on guide tiles and the count stalls: 18, 18, 17 and 17 after passes 13 to 16, about 5 minutes each. The 17
+left after pass 16, from the router's table: on M2 one end-of-line, one spacing, one short and three end-of-line
+keep-outs; on M3 two spacing and one short; on M4 seven spacing and one short. Where they lie was not read, since
+the router writes its report only at its end. The router was still running, in its seventeenth pass, when this
+record was written, and the ECO stages had not started. At about 5 minutes a pass, the router's default limit of
+passes would take it about 4 more hours if the count does not reach zero first.
 
 R22: a clean build of d675e0a
 -----------------------------

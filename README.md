@@ -26,7 +26,8 @@ pins, two thirds in the north band, with no global-route overflow. Its search-an
 (a clean `make signoff` of 0805f0d) reached 197 after seven passes before its working time ended. R21 routes R20's
 tree database (the tree stage of 99c1dbc on R19's placement, the tree kept as balanced) with the same route stage:
 45,174 after the initial pass, then 14,369, 13,189, 2,541, 874 and so on down to 22 after the twelfth pass, 4 hours
-56 minutes in all, and it was still running when this README was written. The router alone thus needs about five
+56 minutes in all; from there the count stalls (18, 18, 17 and 17 after passes 13 to 16, about 5 minutes each; 7 of
+the 17 are M4 spacing), and the router was still running when this README was written. The router alone thus needs about five
 hours here, against the goal of about two, so that a whole `make signoff` fits in about five, and M2 and M3 derated
 further at global route (0.5 and 0.35) did not clear overflow in an hour (R21 trial), so the router's time stays
 open.
@@ -69,7 +70,7 @@ rest on the SRAM models are estimates.
 | outline | at most 28,600 um2, 1.6:1 at 54% of cells and macros over the core | 211.9 x 134.2 um, 28,435 um2, 1.60:1 (R10: 229.6 x 145.3 um, 33,345 um2) | R11 and R14 floorplans; sign-off's goals check not run on them |
 | clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; register arrivals at the tree stage 427 to 594 ps (R14), 410 to 560 ps (R16), 507 to 584 ps (R17, delay buffers at early subtrees), 459 to 584 ps (R18 and R19, trunk swapped to SL by the setup repair), 505 to 587 ps (R20, tree kept) | R10, `make utilization-skew`; R14, R17, R18 and R20 `make pnr-clock-image` |
 | routing overflow | none | none after 11 extra iterations in R18 and R19 (40.6% usage, 1,025,476 um) and 10 in R20 and R21 (40.5%, 1,022,720 um); R14 stopped with 127 (52.3%) | R14, R15, R17 to R20 |
-| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984, 13,019, 2,182, 905, 412, 290 and 197 after R19's first seven search-and-repair passes; R21 45,174, then 22 after twelve passes (4 h 56 min), still running | R10 `signoff` routing, drc and lvs; R11, R15, R17 to R19 and R21 router |
+| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984, 13,019, 2,182, 905, 412, 290 and 197 after R19's first seven search-and-repair passes; R21 45,174, then 22 after twelve passes (4 h 56 min) and 17 after sixteen, still running | R10 `signoff` routing, drc and lvs; R11, R15, R17 to R19 and R21 router |
 | scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, fault run and a fault in all eleven macros reported (zero-delay) | R13, `make bist-netlist` on R10's netlist |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 5006237 |
