@@ -93,10 +93,14 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_2_scan.odb $(call PNR_STAMP,flow/place.tcl)
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(call PNR_STAMP,flow/cts.tcl)
 	$(OPENROAD) -log $(PNR_DIR)/logs/3_cts.log flow/cts.tcl
 
-$(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(call PNR_STAMP,flow/route.tcl) $(call PNR_STAMP,flow/congestion_image.py)
-	$(OPENROAD) -log $(PNR_DIR)/logs/4_route.log flow/route.tcl
+$(PNR_DIR)/4_1_groute.odb: $(PNR_DIR)/3_cts.odb $(call PNR_STAMP,flow/groute.tcl) \
+		$(call PNR_STAMP,flow/congestion_image.py)
+	$(OPENROAD) -log $(PNR_DIR)/logs/4_1_groute.log flow/groute.tcl
 	$(PYTHON_EXE) flow/congestion_image.py $(PNR_DIR)/4_route.guide $(PNR_DIR)/2_place.def \
 	  $(PNR_DIR)/reports/4_groute_congestion.png
+
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/4_1_groute.odb $(call PNR_STAMP,flow/route.tcl)
+	$(OPENROAD) -log $(PNR_DIR)/logs/4_route.log flow/route.tcl
 
 $(PNR_DIR)/4_eco_swaps.txt: $(PNR_DIR)/4_route.odb $(call PNR_STAMP,flow/eco.tcl)
 	$(OPENROAD) -log $(PNR_DIR)/logs/4_eco.log flow/eco.tcl

@@ -1,40 +1,10 @@
 source [file dirname [info script]]/common.tcl
-
+# DETAILED ROUTE, FILL AND ANTENNA CHECK
+# Starts from the global route of flow/groute.tcl, whose guides the database holds.
 set ::clock_tree_built 1
-load_stage $pnr_dir/3_cts.odb
+load_stage $pnr_dir/4_1_groute.odb
 set_layers
 set_dont_use $dont_use_cells
-# LAYER ADJUSTMENTS
-# M2 and M3 keep the stock 0.25, which leaves part of them to the standard cells' pin access. M4 to M7 hold no
-# standard-cell pins and are derated by 0.15. R14's route after the tree stopped with its overflow on M4 (62) and
-# M6 (52) at 0.25. R15's tree database routed with no overflow after 15 extra iterations (9 minutes) at 0.15; at
-# 0.25 it had logged 30 extra iterations an hour in, and was stopped. With 0.55 on M2, 0.4 on M3
-# and 0.25 above, global route still had overflow after 19 of its 50 extra iterations (R08).
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
-
-# GLOBAL ROUTE
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $pnr_dir/reports/4_groute_congestion.rpt
-write_guides $pnr_dir/4_route.guide
-estimate_parasitics -global_routing
-# The port budgets count from the mean clock arrival, which the SDC measures when it is read: read again with the
-# routed estimate of the tree's wires
-read_constraints
-estimate_parasitics -global_routing
-report_stage 4_groute
-
-# REPAIR ON ROUTED ESTIMATES
-# Electrical repair only. Timing is left to the clock tree stage and the ECO on the routed database:
-# with the route kept up to date, setup repair against 581 endpoints and hold repair against 2,081
-# each made no progress in 15 minutes here.
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental
-check_placement
-
-write_db $pnr_dir/4_1_groute.odb
 
 # DETAILED ROUTE
 # The router scales with threads, and its result repeats only at a fixed count
@@ -46,10 +16,23 @@ set route_limit {}
 if {$::env(ROUTE_END_ITER) ne ""} {
   set route_limit [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
+# The router writes the database after each pass into route_passes/ (drt_iterN.odb, N the pass), so that a run
+# stopped before its end leaves a routed database. By the router's source, a later detailed_route on such a
+# database keeps the wires of routed nets in its first three passes (incremental rip-up) and then repairs the
+# violations; no run has resumed from one yet.
+set drc_report [file normalize $pnr_dir/reports/4_route_drc.rpt]
+set pass_dir $pnr_dir/route_passes
+file delete -force $pass_dir
+file mkdir $pass_dir
+set work_dir [pwd]
+cd $pass_dir
+set_debug_level DRT snapshot 1
 detailed_route \
-  -output_drc $pnr_dir/reports/4_route_drc.rpt \
+  -output_drc $drc_report \
   {*}$route_limit \
   -verbose 1
+set_debug_level DRT snapshot 0
+cd $work_dir
 
 # FILL
 # Filler and decap cells go in after detailed routing, as in the stock flow: in R06 they stood before it and
@@ -63,5 +46,11 @@ check_placement
 check_antennas -report_file $pnr_dir/reports/4_route_antenna.rpt
 
 write_db $pnr_dir/4_route.odb
-estimate_parasitics -global_routing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/4_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $pnr_dir/4_route.spef
+}
+read_constraints
 report_stage 4_route
