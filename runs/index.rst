@@ -217,3 +217,12 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 
      - 
      - 
+   * - `R23 <r23_router_stage.rst>`_
+     - 1017a16, router only, on R21's global route
+     - detailed route, 13 passes (trial limit)
+     - -179.35 (extracted)
+     - -176,253
+     - -36.86 (FF, extracted)
+     - 0
+     - 18 (router)
+     - 16,137

@@ -32,6 +32,15 @@ hours here, against the goal of about two, so that a whole `make signoff` fits i
 further at global route (0.5 and 0.35) did not clear overflow in an hour (R21 trial), so the router's time stays
 open.
 
+R23 (commit 1017a16, where the route stage is split into a global-route stage and a router stage that writes the
+database after each pass) ran the router again on R21's global route, stopped after the thirteenth pass by
+`ROUTE_END_ITER=13`: every pass gave R21's count, down to 18 violations (11 metal spacing, 3 shorts, 4 end-of-line),
+in 4 hours 46 minutes. This is the first routed, extracted database at the new outline: setup -179.35 ps at SS (TNS
+-176,253 ps) and hold -36.86 ps at FF. In a trial on the router's first-pass database the threshold swaps took setup
+from -156.7 to -89.7 ps (2,060 swaps), and the ECO with new cells then stopped in its setup repair with RSZ-0074
+(failed to build a tree from global routes), also with rebuffering off, so that stage cannot yet run on a routed
+database (R23 record).
+
 Setup on the global route's estimate is -155.4 ps (R20, R21). Most misses are in data paths, not clock spread:
 trials on R20's global-route parasitics (R21 record) found 1,164 endpoints below zero, mostly from core ports 6 and
 7 into the bank store queues and macros, and threshold swaps alone, the sequence of the swap ECO, took the worst
@@ -45,7 +54,8 @@ The clock tree stage keeps the tree's buffers from every repair after the balanc
 placement (R20) the register arrivals at the tree stage are 505 to 587 ps (mean 529 ps), setup after the stage -18.5
 ps and hold -8.7 ps, for 1,979 hold cells.
 
-This README describes the flow of commit d675e0a and the documents after it. R19 is a clean `make signoff` of
+This README describes the flow of commit 1017a16 and the documents after it; R23 ran its router stage in the
+working build, not from a clean checkout, and its ECO stages had not ended when this README was written. R19 is a clean `make signoff` of
 0805f0d (the flow of 407d64b) that stopped in the router; R20 is the tree stage of 99c1dbc on R19's placement; R21
 is the route stage of 99c1dbc (unchanged since) on R20's database, followed by the ECO stages of d675e0a, in the
 working build and not from a clean checkout. No sign-off figures exist for these flows. A clean build of d675e0a up
@@ -70,7 +80,7 @@ rest on the SRAM models are estimates.
 | outline | at most 28,600 um2, 1.6:1 at 54% of cells and macros over the core | 211.9 x 134.2 um, 28,435 um2, 1.60:1 (R10: 229.6 x 145.3 um, 33,345 um2) | R11 and R14 floorplans; sign-off's goals check not run on them |
 | clock skew and insertion | measured | clk 353 ps, insertion 354 to 561 ps; hclk 189 ps; register arrivals at the tree stage 427 to 594 ps (R14), 410 to 560 ps (R16), 507 to 584 ps (R17, delay buffers at early subtrees), 459 to 584 ps (R18 and R19, trunk swapped to SL by the setup repair), 505 to 587 ps (R20, tree kept) | R10, `make utilization-skew`; R14, R17, R18 and R20 `make pnr-clock-image` |
 | routing overflow | none | none after 11 extra iterations in R18 and R19 (40.6% usage, 1,025,476 um) and 10 in R20 and R21 (40.5%, 1,022,720 um); R14 stopped with 127 (52.3%) | R14, R15, R17 to R20 |
-| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984, 13,019, 2,182, 905, 412, 290 and 197 after R19's first seven search-and-repair passes; R21 45,174, then 22 after twelve passes (4 h 56 min) and 17 after sixteen, still running | R10 `signoff` routing, drc and lvs; R11, R15, R17 to R19 and R21 router |
+| detailed-route violations | none | 28,492 in sign-off's count after the router's initial pass (38,170 in the router's); 1,040 DRC rule hits in the 69 of 345 windows checked and 1,519 shorts in the GDS; at the new outline the initial pass left 54,626 (R11) 50,536 (R15), 48,147 (R17) and 45,160 (R18 and R19, 7,031 of them M2 end-of-line keep-outs) in the router's count, 13,984, 13,019, 2,182, 905, 412, 290 and 197 after R19's first seven search-and-repair passes; R21 45,174, then 22 after twelve passes (4 h 56 min) and 17 after sixteen; R23 the same counts, 18 after thirteen passes (4 h 46 min) | R10 `signoff` routing, drc and lvs; R11, R15, R17 to R19, R21 and R23 router |
 | scan | every chain shifts | 12 of 12 chains, 10,745 flops | R10 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, fault run and a fault in all eleven macros reported (zero-delay) | R13, `make bist-netlist` on R10's netlist |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 5006237 |
@@ -118,7 +128,9 @@ Open:
   within 1 um of them, and routes those again. On R10's wires the router stopped with DRT-1231 (a pin without
   access point) on pins that the ECO did not touch, and named a new pin in each pass after their nets were routed
   again (R14 record); `flow/eco_cells.sh` now starts the stage again with those pins' nets, up to four sessions.
-  How the stage fares on a clean route is not known: R21 had not reached it when this README was written.
+  On a routed database read from disk its setup repair stops with RSZ-0074 (failed to build a tree from global
+  routes), with rebuffering on or off (R23 trial on the router's first-pass database): the stage does not yet run
+  after routing.
 - Mutant 95 (the status sink's acknowledge inverted) survives. It only delays the status capture by one `hclk`
   edge, the same as a legal three-edge crossing, so no test that follows the specification can kill it.
 - The power ratios are held at TT. At SS and 100 C leakage is 46% of idle power and the ratios are 18.9% and 40.4%.
