@@ -125,11 +125,17 @@ port_delays $hclk_outside [expr {0.4 * $hclk_period}] [get_ports hresetn] {}
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # No hold or removal check from an asynchronous reset port
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asserted asynchronously and released through its synchronizer,
+# hresetn also resets the AHB address-phase registers synchronously, and that
+# path keeps the ordinary input budget, so only its synchronizer pins are eased
+set hreset_async [get_pins {u_hreset_sync.u_stage_*/SETN u_hreset_sync.u_stage_*/RESETN}]
+if {[llength $hreset_async] != 4} {
+  error "kochia_spl.sdc: expected the four set and reset pins of u_hreset_sync, found [llength $hreset_async]"
+}
+# hresetn is asserted asynchronously at its synchronizer and released through it,
 # bounded like rst_n within one fabric period
-set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn]
-# No hold or removal check from an asynchronous reset port
-set_false_path -hold -from [get_ports hresetn]
+set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to $hreset_async
+# No hold or removal check at the asynchronous pins of the synchronizer
+set_false_path -hold -from [get_ports hresetn] -to $hreset_async
 
 # CLOCK CROSSINGS
 # Configuration into clk is a snapshot held stable by the request and

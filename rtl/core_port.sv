@@ -89,6 +89,8 @@ module core_port (
   logic [8:0]        stage2_select;
   logic [7:0]        wake_next;
   logic [63:0]       control_next;
+  logic [63:0]       control_stage;  // control word in stage 2, as a bank read register holds a load
+  logic              move_clock;
 
   // REQUEST SKID
   // Two entries written alternately straight from the port. Ready is
@@ -207,11 +209,11 @@ module core_port (
   end
 
   // ISSUE
-  // A control load holds its word in one register until the crossbar reads it
-  // two cycles later, so a second one waits while the first is in stage 2.
+  // A control load issues in any cycle, like a scratchpad load; only an event
+  // head that is being refilled holds an event load back.
   assign control_load = head_valid & ~head_write & ~scratchpad;
   assign control_store = head_valid & head_write & ~scratchpad;
-  assign control_load_go = control_load & ~stage2_select[8] & (~event_access | event_head_ready);
+  assign control_load_go = control_load & (~event_access | event_head_ready);
   assign control_store_go = control_store & (~is_pull | ~pull_valid | pull_ready);
   assign pull_go = control_store_go & is_pull;
   assign release_go = control_store_go & is_release;
@@ -263,6 +265,9 @@ module core_port (
   end
 
   // CONTROL WORD
+  // Taken when the load issues, since the pop and the STATUS clear act then,
+  // and moved on in stage 2, so that the crossbar reads it in stage 3 while
+  // a control load behind it takes the first register.
   always_comb begin
     control_next = '0;
     if (is_status) begin
@@ -282,9 +287,25 @@ module core_port (
 
   always_ff @(posedge control_clock) begin
     if (reset) begin
+      control_stage <= '0;
+    end else begin
+      control_stage <= control_next;
+    end
+  end
+
+  clock_gate u_move_gate (
+    .clk_in    (unit_clock),
+    .enable    (stage2_select[8]),
+    .force_on  (reset),
+    .test_mode (test_mode),
+    .clk_out   (move_clock)
+  );
+
+  always_ff @(posedge move_clock) begin
+    if (reset) begin
       control_data <= '0;
     end else begin
-      control_data <= control_next;
+      control_data <= control_stage;
     end
   end
 
