@@ -132,9 +132,9 @@ Either reset may be used alone. The Kochia-SPL specification gives the whole beh
 - ``rst_n`` alone clears every slot, ring, credit, queue and counter of the core domain. The cores, the header
   source and the AXI4 subordinate must be reset with it, as AXI requires of ARESETn, since no half header,
   outstanding burst or outstanding load survives it. The AHB-Lite registers are kept and sent again to the core
-  domain without software action. While ``rst_n`` is low and for two ``clk`` edges after it rises,
-  ``core_req_ready``, ``hdr_tready``, ``axi_rready``, ``axi_arvalid`` and ``core_rsp_valid`` are low. A BIST request
-  pending at the reset is reported as aborted.
+  domain without software action. ``core_req_ready``, ``hdr_tready``, ``axi_rready``, ``axi_arvalid`` and
+  ``core_rsp_valid`` are low from the first ``clk`` edge after ``rst_n`` falls until two ``clk`` edges after it rises.
+  A BIST request pending at the reset is reported as aborted.
 - ``hresetn`` alone clears the configuration registers, configuration-valid included. The core domain runs on its
   last snapshot until the next one arrives, then finishes the header in progress, completes accepted pulls at their
   latched addresses, refuses new pulls and dispatches nothing more. Loads, stores, pops and releases go on. An AHB
@@ -184,8 +184,11 @@ reference.
      - 40% of the period
 
 Every minimum delay is 0. In ``shift`` mode every port is held to 40% of its 10 ns clock. Inputs are driven by
-``BUFx4_ASAP7_75t_R`` and outputs see 10 fF. The resets have no hold check and are bounded at one period of their
-clock.
+``BUFx4_ASAP7_75t_R`` and outputs see 10 fF. ``rst_n`` has no hold check and is bounded at one ``clk`` period to
+every pin it reaches. ``hresetn`` has no hold check and a bound of one ``hclk`` period only to the set and reset
+pins of its synchronizer. Its other paths are timed as ordinary ``hclk`` inputs with the budget above, for setup and
+for hold: to the AHB address-phase registers, which it resets synchronously, and in ``shift`` mode through the test
+bypass to every ``hclk`` flop.
 
 The Liberty views are not written from the budgets. They hold the block's own port timing, measured by
 ``write_timing_model`` on the final layout with its SPEF:

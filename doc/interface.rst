@@ -30,8 +30,8 @@ Clocks and resets
      - fabric-domain reset, active low. It is asserted asynchronously and deasserted synchronously to ``hclk``, as
        the AMBA AHB specification requires of the system.
 
-Each reset acts alone. While ``rst_n`` is low and for two ``clk`` edges after it rises, ``core_req_ready``,
-``hdr_tready`` and ``axi_rready`` are low and ``axi_arvalid`` and ``core_rsp_valid`` are low. The effect of each reset
+Each reset acts alone. ``core_req_ready``, ``hdr_tready``, ``axi_rready``, ``axi_arvalid`` and ``core_rsp_valid`` are
+low from the first ``clk`` edge after ``rst_n`` falls until two ``clk`` edges after it rises. The effect of each reset
 on the other domain is described in the specification under resets.
 
 Core ports
@@ -126,6 +126,10 @@ Descriptors
 
 Every event ring entry is one 64-bit descriptor. The type field tells the two kinds apart, and an all-zero word
 means that the ring is empty.
+
+Without contention, ``core_event`` of an empty ring rises at the ``clk`` edge after the one that takes a header's last
+beat, and four edges after the one that takes a pull's last R beat. A completion that meets a header post into the
+same ring macro waits one cycle (see where requests meet).
 
 .. list-table:: Header descriptor
    :header-rows: 1
@@ -278,11 +282,14 @@ Header stream
      - handle in bits 31:0 and packet length in bits 47:32, sampled on the first beat
 
 A header is dispatched when its first beat is taken. The block chooses an enabled core that has a free slot and a
-free ring entry, preferring cores with no busy slot, round-robin among cores of the same class, and takes the
-lowest free slot. Beat ``k`` is written to bytes ``32k`` to ``32k + 31`` of the slot, and after the last beat a header
-descriptor is posted to the core's ring. ``hdr_tready`` is low between headers whenever no core is eligible, whenever
-dispatch is disabled or configuration-valid is clear, and for one cycle after a header whose last beat went to
-banks 0 to 3. Inside a header it depends only on buffer room, so a header that has been dispatched always completes.
+free ring entry, preferring cores with no busy slot, and takes the lowest free slot. Within the preferred class the
+choice is round-robin from one pointer for both classes: it starts after the core that took the last header, whichever
+class that core was in, and at core 0 after ``rst_n``. Beat ``k`` is written to bytes ``32k`` to ``32k + 31`` of the
+slot, and after the last beat a header descriptor is posted to the core's ring. ``hdr_tready`` is low between headers
+whenever no core is eligible, whenever dispatch is disabled or configuration-valid is clear, and for one cycle after a
+header whose last beat went to banks 0 to 3. Inside a header it depends only on buffer room, so a header that has
+been dispatched always completes. A ``SLOT_RELEASE`` store taken at edge n frees its slot for dispatch, so that
+``hdr_tready`` can rise at a header boundary from edge n+3.
 
 AXI4 read master
 ----------------
@@ -317,9 +324,9 @@ AHB-Lite configuration port
 
 A subordinate on ``hclk``. Only word transfers (``ahb_hsize`` = 2) to mapped addresses are supported. Any other
 transfer gets a two-cycle ``ERROR`` response and changes nothing. ``ahb_hreadyout`` is low only for the first cycle of
-an ``ERROR`` response and while the fabric-domain logic is still coming out of reset: an access whose address phase
-falls while the internal reset is still asserted has its data phase extended until that reset ends, and is then
-performed.
+an ``ERROR`` response, from ``hresetn`` falling in a data phase until the next ``hclk`` edge, and while the
+fabric-domain logic is still coming out of reset. In the last case an access whose address phase falls while the
+internal reset is still asserted has its data phase extended until that reset ends, and is then performed.
 
 .. list-table:: Register map (byte addresses)
    :header-rows: 1
@@ -370,13 +377,17 @@ performed.
      - 0
      - bit 0 request pending, bit 1 done, bit 2 pass (done and no macro failed), bit 3 aborted (a request met a
        core-domain reset and was acknowledged without a run), bits 26:16 fail flag per macro (banks 0 to 7 in bits 16
-       to 23, ring of cores 0 to 3 in bit 24, ring of cores 4 to 7 in bit 25, pull tracker in bit 26)
+       to 23, ring of cores 0 to 3 in bit 24, ring of cores 4 to 7 in bit 25, pull tracker in bit 26). A run clears
+       bits 1 to 3 and 16 to 26 when it starts, which this register shows a few ``hclk`` cycles after the request.
+       Bit 0 clears a few ``hclk`` cycles after bit 1 or bit 3 is set. Request a new run only once it reads 0.
    * - 0x020
      - ``STATUS``
      - RO
      - 0
      - bits 7:0 cores whose ring is not empty, bit 8 header ingress idle, bit 9 payload engine idle, bit 10 the core
-       domain holds the current configuration
+       domain holds the current configuration. Bit 10 reads 0 from the transfer after a configuration write, and 1
+       again about six ``hclk`` cycles after a lone write and at most 16 after a write made during the handshake of
+       an earlier snapshot.
    * - 0x024
      - ``HEADER_COUNT``
      - RO
@@ -393,14 +404,14 @@ performed.
      - 0
      - pulls refused since ``rst_n``
 
-``BIST_STATUS`` bits 1 to 26, ``STATUS`` and the three counters show the core domain's state, which only ``rst_n``
-clears. After ``hresetn`` alone they read zero until the next status snapshot arrives, within about 30 ``clk`` cycles,
-and then show that state again.
+``BIST_STATUS`` bits 1 to 26, ``STATUS`` bits 9:0 and the three counters show the core domain's state, which
+``hresetn`` does not clear. After ``hresetn`` alone they read zero until the next status snapshot arrives, within
+about 30 ``clk`` cycles, and then show that state again.
 
 The configuration registers reach the core domain as one snapshot, so a change is seen by the core domain within
-about 30 ``clk`` cycles after the write (11 to 13 for a lone write), and all fields of one snapshot take effect together. Dispatch enable, core
-enables and configuration-valid take effect at the next header boundary. Status registers lag the core domain by a
-similar time.
+about 30 ``clk`` cycles after the write (5 to 7 for a lone write, counted from the end of its data phase), and all
+fields of one snapshot take effect together. Dispatch enable, core enables and configuration-valid take effect at the
+next header boundary. Status registers lag the core domain by a similar time.
 
 Test pins
 ---------
@@ -462,7 +473,8 @@ Where requests meet
      - both are counted in one update. A pull needs two free entries, so the header keeps its entry and the ring
        never overflows.
    * - a header post and a completion post for the same ring half in one cycle
-     - the header descriptor is posted first and the completion in a later cycle
+     - the header descriptor is posted first and the completion in the next cycle. Header posts are at least two
+       cycles apart and completions are posted one at a time, so a completion never waits longer than one cycle.
    * - pull refused (credits, source, destination, configuration)
      - no burst, no descriptor, sticky ``STATUS`` bit and ``REFUSED_COUNT`` increment
    * - AXI ``SLVERR`` or ``DECERR`` on any beat

@@ -80,7 +80,7 @@ Units
      - ``fakeram_256x64`` wrapper with the BIST mux and compare
    * - ``read_crossbar``
      - 1
-     - for each core, a mux of the eight bank read registers, the event head and the control page
+     - for each core, a mux of the eight bank read registers and the core's control word
    * - ``header_ingress``
      - 1
      - AXI4-Stream subordinate, two-beat skid, word split, descriptor build, sequence counter
@@ -127,8 +127,8 @@ into their bypass, so both ends of the path are mostly spent outside the block.
      - The SRAM reads into the bank read register (218 ps in its typical-only view, 240 ps with a 10% derate). A
        forwarded store word is registered beside it.
    * - 3
-     - The read crossbar selects a bank read register, the event head or a control-page word into the core's
-       response register.
+     - The read crossbar selects a bank read register or the core's control word into the core's response
+       register.
    * - 4
      - ``core_rsp_valid`` and ``core_rsp_data`` come straight from the response register, and the core takes the data
        at the end of the cycle.
@@ -138,6 +138,11 @@ in edges from the edge that takes the address (edge 0), the SRAM takes the row a
 at edge 2, the response register at edge 3, and the core takes the data at edge 4. The fifth cycle that the port
 contract allows is held in reserve for timing closure. A load that waits at its bank adds one cycle for each cycle it
 waits. Each core's requests complete in order, and a stalled head request holds the core's later ones.
+
+A control-page load takes the same four cycles and, like a scratchpad load, can issue in every cycle. Its word (the
+event head, the status word or zero) is taken into the control word when the load issues in cycle 1, because the pop
+and the status clear act then. It is moved on in cycle 2, as a bank read register holds a scratchpad load, so the next
+control-page load can issue behind it. A pop or peek waits only while its event head is being refilled.
 
 The port budgets leave this much of each cycle inside the block:
 
@@ -199,9 +204,9 @@ Two flags in each bank change this order. Both count grants, not cycles.
 A payload beat is written as four words in one cycle, so it is written only in a cycle in which all four of its banks
 grant it. A bank that would take the beat stays idle in a cycle where another bank of the beat refuses it. The
 two-bank payload model showed that a bank which served its own loads and drains instead could take turns with its
-neighbour refusing one beat forever. While beats cannot be written, the R beat skid fills and ``axi_rready`` drops. Store enqueue is a separate
-resource of each bank, one store a cycle, round-robin among cores. A core whose head store finds the queue full is
-stalled at its port.
+neighbour refusing one beat forever. While beats cannot be written, the R beat skid fills and ``axi_rready`` drops.
+Store enqueue is a separate resource of each bank, one store a cycle, round-robin among cores. A core whose head
+store finds the queue full is stalled at its port.
 
 The flags bound the wait of every load. Header words take at most every second cycle of a bank (see header ingress).
 Between two load grants a bank grants at most one payload beat and one full-queue drain, and it may stand idle for
@@ -269,9 +274,10 @@ No bank therefore takes header words in two consecutive cycles, and headers take
 The scoreboard keeps a busy bit for each core and slot and a ring credit count for each core. From its registered
 state it computes the next choice every cycle. A core is eligible when dispatch is enabled, configuration-valid is
 set, the core is enabled, and it has a free slot and a ring credit. Idle cores (no busy slot) win over busy ones,
-round-robin within each class, and the lowest free slot is taken. The choice is committed on the first beat taken,
-and its busy bit and credit are taken in that cycle, so headers in consecutive cycles, one-beat headers included,
-never share a slot. A slot release clears the busy bit when the core holds that slot.
+and the lowest free slot is taken. Both classes share one round-robin pointer, so the choice starts after the core
+that took the last header, whichever class it was in, and at core 0 after ``rst_n``. The choice is committed on the
+first beat taken, and its busy bit and credit are taken in that cycle, so headers in consecutive cycles, one-beat
+headers included, never share a slot. A slot release clears the busy bit when the core holds that slot.
 
 Event rings and credits
 -----------------------
@@ -426,10 +432,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - A request that the ``clk`` side has not yet seen is lost. A run already started completes, and its result
        is shown once the status snapshot arrives.
    * - ports during the reset
-     - ``core_req_ready``, ``hdr_tready`` and ``axi_rready`` are low, and ``axi_arvalid`` and ``core_rsp_valid`` are
-       low, while ``rst_n`` is low and for two ``clk`` edges after it rises.
-     - No address phase is captured while ``hresetn`` is low, and ``ahb_hreadyout`` is high, as AHB-Lite requires
-       during reset.
+     - ``core_req_ready``, ``hdr_tready``, ``axi_rready``, ``axi_arvalid`` and ``core_rsp_valid`` are low from the
+       first ``clk`` edge after ``rst_n`` falls until two ``clk`` edges after it rises.
+     - No address phase is captured while ``hresetn`` is low, and ``ahb_hreadyout`` is high from the first ``hclk``
+       edge after ``hresetn`` falls.
    * - first access after the reset
      - A request, beat or header offered in the first cycle after ``rst_n`` rises waits with its ready low, and is
        taken once the synchronized reset ends.
@@ -561,7 +567,8 @@ crosses it on M5 to M7 and through the channels.
   15,000 cells, so it cannot route them.
 - The 512 read-data bits therefore run east-west on M6 over the bank row, which has about 650 M6 tracks less the
   straps. The M6 strap pitch over the row keeps at least 512 tracks free.
-- The north band keeps about 620 east-west wires. At half of its tracks that needs about 34 um, hence at least 36 um (40.35 um as built).
+- The north band keeps about 620 east-west wires. At half of its tracks that needs about 34 um, hence at least 36 um
+  (40.35 um as built).
 - The header and payload words (512 bits) spread east-west in the south band, which needs about 28 um for them, and
   rise into the channels on M5 and M7.
 
@@ -620,8 +627,8 @@ highest enable activity among its instances in the full-load workload. The same 
 idle, quarter and full results.
 
 In the full-load workload a bank is enabled in about 87% of cycles (16 header words and about 12 other accesses per
-header in 32 bank cycles), so a bank draws about 1.75 mW. Every figure that rests on the SRAM models is an estimate and is marked so wherever it
-is reported.
+header in 32 bank cycles), so a bank draws about 1.75 mW. Every figure that rests on the SRAM models is an estimate
+and is marked so wherever it is reported.
 
 Budgets
 -------
@@ -667,7 +674,7 @@ Budgets
 Store-queue depth
 -----------------
 
-``STORE_DEPTH`` is a parameter of ``kochia_spl``, with a default of 4 and a range of 2 to 6. It sets how many stores
+``STORE_DEPTH`` is a parameter of ``kochia_spl``, with a default of 6 and a range of 2 to 6. It sets how many stores
 each bank holds while loads, headers and payload win the bank. A deeper queue stalls core ports less under bank
 conflicts and does not change the header rate. It is also the parameter that moves the size most.
 
