@@ -78,7 +78,8 @@
       "+test=reset_fabric",
       "+test=bist",
       "+test=bist +inject_tracker_fault +inject_ring_fault",
-      "+test=misuse"
+      "+test=misuse",
+      "+test=control_loads"
     ],
     "timescale": "1ns/1ps"
   },

@@ -766,3 +766,7 @@ runs:
    * - ``misuse``
      - software that breaks its rules: releases of slots not held, pulls into free slots, rings left full, AHB
        transfers that are not supported
+   * - ``control_loads``
+     - back-to-back control-page loads of one core and then of all eight (``STATUS`` with its sticky clear, unmapped
+       words, ``SLOT_RELEASE`` and ``PULL`` words, ``EVENT_PEEK`` and ``EVENT_POP`` with a ready and an empty head),
+       each taken in the cycle after the last with ``core_req_ready`` high and answered at edge n+4

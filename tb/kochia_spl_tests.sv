@@ -2391,6 +2391,277 @@ package kochia_spl_tests_pkg;
       end_checks();
     endtask
 
+    // CONTROL-PAGE LOADS
+    typedef struct {
+      int unsigned id;
+      logic [11:0] address;
+      logic [63:0] expected;
+      bit strict;
+      longint taken;
+      longint answered;
+      string ready_low;  // edges at which core_req_ready was low while the load waited
+    } control_load_t;
+
+    static control_load_t control_plan [CORES][$];
+
+    // A strict load must be taken at the edge after the load before it and answered at the fourth edge after that
+    static function automatic void plan_load(input int core, input logic [11:0] address, input logic [63:0] expected,
+                                             input bit strict);
+      control_load_t load;
+      load.id = 0;
+      load.address = address;
+      load.expected = expected;
+      load.strict = strict;
+      load.taken = -1;
+      load.answered = -1;
+      load.ready_low = "";
+      control_plan[core].push_back(load);
+    endfunction
+
+    static function automatic void plan_loads(input int core, input logic [11:0] address, input int count,
+                                              input logic [63:0] expected, input bit strict);
+      for (int index = 0; index < count; index++)
+        plan_load(core, address, expected, strict);
+    endfunction
+
+    static function automatic void plan_unmapped(input int core, input logic [11:0] first, input int count);
+      for (int index = 0; index < count; index++)
+        plan_load(core, first + 12'(index), 64'd0, 1'b1);
+    endfunction
+
+    static function automatic string control_name(input logic [11:0] address);
+      case (address)
+        EVENT_POP: return "EVENT_POP";
+        EVENT_PEEK: return "EVENT_PEEK";
+        SLOT_RELEASE: return "SLOT_RELEASE";
+        PULL: return "PULL";
+        CORE_STATUS: return "STATUS";
+        default: return $sformatf("word %h", address);
+      endcase
+    endfunction
+
+    static function automatic logic [63:0] status_word(input logic [15:0] busy, input logic [4:0] sticky,
+                                                       input int descriptors);
+      return {32'd0, busy, sticky, 5'd0, 6'(descriptors)};
+    endfunction
+
+    // Offers every planned load at once, so each agent holds core_req_valid high, and follows the ports edge by edge.
+    // Edges are numbered as the agents number them. The sample is taken just after the edge, once the agents have
+    // recorded what they took and what was answered at it.
+    static task run_control_plan(input string name, input int limit);
+      control_load_t load;
+      longint start;
+      longint clock_edge;
+      longint due;
+      logic [63:0] data;
+      int taken [CORES];
+      int answered [CORES];
+      int total;
+      int strict_loads;
+      int relaxed_low;
+      int relaxed_latency;
+      int waited;
+      bit done;
+
+      @(clk_tick);
+      #0.1ns;
+      start = cycle - 1;
+      total = 0;
+      strict_loads = 0;
+      for (int core = 0; core < CORES; core++) begin
+        taken[core] = 0;
+        answered[core] = 0;
+        foreach (control_plan[core][index]) begin
+          control_plan[core][index].id = push_request(core, 1'b0, control_plan[core][index].address, 64'd0,
+                                                      CHECK_NONE, 1'b0);
+          total++;
+          strict_loads += int'(control_plan[core][index].strict);
+        end
+      end
+
+      // The agent offers its first load after the next edge, and an idle port takes it at the edge after that
+      relaxed_low = 0;
+      relaxed_latency = 0;
+      waited = 0;
+      done = (total == 0);
+      while (!done && waited < limit) begin
+        @(clk_tick);
+        #0.1ns;
+        clock_edge = cycle - 1;
+        waited++;
+        done = 1'b1;
+        for (int core = 0; core < CORES; core++) begin
+          // TAKEN
+          if (taken[core] < control_plan[core].size()) begin
+            load = control_plan[core][taken[core]];
+            due = (taken[core] == 0) ? start + 2 : control_plan[core][taken[core] - 1].taken + 1;
+            if (last_accept[core] == clock_edge) begin
+              checks++;
+              if (load.strict && clock_edge != due)
+                fail($sformatf("%s: core %0d load %0d (%s) taken at edge %0d, due at edge %0d (ready low at%s)",
+                               name, core, taken[core], control_name(load.address), clock_edge, due, load.ready_low));
+              control_plan[core][taken[core]].taken = clock_edge;
+              taken[core]++;
+            end else if (clock_edge >= due && !port_ready[core]) begin
+              control_plan[core][taken[core]].ready_low = $sformatf("%s %0d", load.ready_low, clock_edge);
+              if (!load.strict)
+                relaxed_low++;
+            end
+          end
+
+          // ANSWERED
+          if (answered[core] < taken[core]) begin
+            load = control_plan[core][answered[core]];
+            if (results.exists(load.id)) begin
+              data = results[load.id];
+              results.delete(load.id);
+              control_plan[core][answered[core]].answered = clock_edge;
+              checks++;
+              if (data !== load.expected)
+                fail($sformatf("%s: core %0d load %0d (%s) taken at edge %0d returned %h at edge %0d, expected %h",
+                               name, core, answered[core], control_name(load.address), load.taken, data, clock_edge,
+                               load.expected));
+              checks++;
+              if (load.strict && clock_edge != load.taken + longint'(LOAD_LATENCY))
+                fail($sformatf("%s: core %0d load %0d (%s) taken at edge %0d answered at edge %0d, expected edge %0d",
+                               name, core, answered[core], control_name(load.address), load.taken, clock_edge,
+                               load.taken + longint'(LOAD_LATENCY)));
+              if (!load.strict && clock_edge - load.taken > longint'(relaxed_latency))
+                relaxed_latency = int'(clock_edge - load.taken);
+              answered[core]++;
+            end
+          end
+          if (answered[core] < control_plan[core].size())
+            done = 1'b0;
+        end
+      end
+
+      for (int core = 0; core < CORES; core++)
+        for (int index = answered[core]; index < control_plan[core].size(); index++)
+          fail($sformatf("%s: core %0d load %0d (%s) %s and not answered after %0d edges", name, core, index,
+                         control_name(control_plan[core][index].address),
+                         (index < taken[core]) ? $sformatf("taken at edge %0d", control_plan[core][index].taken)
+                                               : "not taken", limit));
+      $display("%s: %0d loads offered after edge %0d, %0d strict", name, total, start, strict_loads);
+      if (strict_loads < total)
+        $display("%s: after the pop, core_req_ready low at %0d edges and the longest return %0d edges", name,
+                 relaxed_low, relaxed_latency);
+      for (int core = 0; core < CORES; core++)
+        control_plan[core].delete();
+    endtask
+
+    // Back-to-back control-page loads on an otherwise quiet block, first on core 3 alone, then on all cores at once
+    static task test_control_loads();
+      logic [31:0] handles [2];
+      logic [63:0] descriptors [2];
+      logic [63:0] seen [CORES];
+      logic [31:0] handle;
+      int base;
+
+      bring_up(8'h08);
+      software_all(SOFTWARE_OFF);
+
+      phase("two descriptors and three sticky bits on core 3");
+      // Core 3 alone is enabled, so the two headers take its slots 0 and 1
+      handles[0] = 32'h0070_0000;
+      handles[1] = 32'h0070_0001;
+      queue_header(handles[0], 2, 0, -1);
+      queue_header(handles[1], 1, 0, -1);
+      wait_headers_accepted(2, 400);
+      wait_cycles(40);
+      check(port_event == 8'h08, $sformatf("core_event %b with two headers for core 3", port_event));
+      for (int index = 0; index < 2; index++) begin
+        descriptors[index] = 64'd0;
+        if (headers.exists(handles[index]))
+          descriptors[index] = header_descriptor(handles[index], headers[handles[index]].length, index,
+                                                 headers[handles[index]].seq);
+      end
+      core_store(3, SLOT_RELEASE, 64'd9);
+      core_store(3, PULL, pull_command(32'h0070_1000, 3, 2, 0, 8'hE1));
+      core_store(3, PULL, pull_command(32'h0070_1001, 0, 1, 20, 8'hE2));
+      refused_total += 2;
+      core_quiet(3);
+      wait_cycles(20);
+
+      phase("back-to-back control loads on core 3 with a ready head");
+      plan_load(3, CORE_STATUS, status_word(16'h0003, 5'b10110, 2), 1'b1);
+      plan_loads(3, CORE_STATUS, 3, status_word(16'h0003, 5'd0, 2), 1'b1);
+      plan_unmapped(3, 12'h805, 6);
+      plan_load(3, SLOT_RELEASE, 64'd0, 1'b1);
+      plan_load(3, PULL, 64'd0, 1'b1);
+      plan_load(3, SLOT_RELEASE, 64'd0, 1'b1);
+      plan_load(3, PULL, 64'd0, 1'b1);
+      plan_unmapped(3, 12'h9FE, 3);
+      plan_loads(3, EVENT_PEEK, 4, descriptors[0], 1'b1);
+      plan_load(3, CORE_STATUS, status_word(16'h0003, 5'd0, 2), 1'b1);
+      plan_unmapped(3, 12'hFFD, 3);
+      plan_load(3, EVENT_PEEK, descriptors[0], 1'b1);
+      plan_load(3, EVENT_POP, descriptors[0], 1'b1);
+
+      // The pop refills the head, which may hold the port, so from here on only values and order are checked
+      plan_loads(3, EVENT_PEEK, 2, descriptors[1], 1'b0);
+      plan_load(3, EVENT_POP, descriptors[1], 1'b0);
+      plan_load(3, EVENT_PEEK, 64'd0, 1'b0);
+      plan_load(3, EVENT_POP, 64'd0, 1'b0);
+      plan_load(3, CORE_STATUS, status_word(16'h0003, 5'd0, 0), 1'b0);
+      plan_load(3, 12'h805, 64'd0, 1'b0);
+      run_control_plan("ready head", 400);
+      for (int index = 0; index < 2; index++)
+        if (descriptors[index] != 64'd0)
+          void'(take_header_descriptor(3, descriptors[index]));
+
+      phase("back-to-back control loads on core 3 with an empty ring");
+      // An empty pop removes nothing, so nothing is refilled and the port keeps taking a load every cycle
+      wait_cycles(20);
+      plan_loads(3, CORE_STATUS, 4, status_word(16'h0003, 5'd0, 0), 1'b1);
+      plan_loads(3, EVENT_PEEK, 3, 64'd0, 1'b1);
+      plan_unmapped(3, 12'h80B, 5);
+      plan_load(3, SLOT_RELEASE, 64'd0, 1'b1);
+      plan_load(3, PULL, 64'd0, 1'b1);
+      plan_unmapped(3, 12'hC00, 3);
+      plan_load(3, EVENT_POP, 64'd0, 1'b1);
+      plan_load(3, EVENT_PEEK, 64'd0, 1'b1);
+      plan_load(3, CORE_STATUS, status_word(16'h0003, 5'd0, 0), 1'b1);
+      run_control_plan("empty ring", 200);
+      check(!port_event[3], "core_event of core 3 high with its ring popped");
+      release_held(3);
+
+      phase("back-to-back control loads on all cores at once");
+      // Eight one-beat headers to eight idle cores give each core one descriptor for slot 0
+      set_enables(8'hFF, 1'b1, 1'b1);
+      base = headers_accepted;
+      queue_headers(32'h0071_0000, CORES, 1, 6);
+      wait_headers_accepted(base + CORES, 2000);
+      wait_cycles(40);
+      check(port_event == 8'hFF, $sformatf("core_event %b after one header for each core", port_event));
+      for (int core = 0; core < CORES; core++) begin
+        core_load(core, EVENT_PEEK, seen[core]);
+        handle = seen[core][31:0];
+        check(headers.exists(handle) && seen[core] == header_descriptor(handle, headers[handle].length, 0,
+                                                                        headers[handle].seq),
+              $sformatf("core %0d peeked %h, expected a header descriptor for slot 0", core, seen[core]));
+      end
+      for (int core = 0; core < CORES; core++) begin
+        plan_loads(core, CORE_STATUS, 2, status_word(16'h0001, 5'd0, 1), 1'b1);
+        plan_unmapped(core, 12'h805 + 12'(16 * core), 3);
+        plan_loads(core, EVENT_PEEK, 2, seen[core], 1'b1);
+        plan_load(core, SLOT_RELEASE, 64'd0, 1'b1);
+        plan_load(core, PULL, 64'd0, 1'b1);
+        plan_unmapped(core, 12'hFF8 - 12'(core), 1);
+        plan_load(core, CORE_STATUS, status_word(16'h0001, 5'd0, 1), 1'b1);
+        plan_load(core, EVENT_POP, seen[core], 1'b1);
+        plan_load(core, EVENT_PEEK, 64'd0, 1'b0);
+        plan_load(core, CORE_STATUS, status_word(16'h0001, 5'd0, 0), 1'b0);
+      end
+      run_control_plan("eight cores", 200);
+      for (int core = 0; core < CORES; core++) begin
+        if (seen[core][63:62] == 2'b01)
+          void'(take_header_descriptor(core, seen[core]));
+        release_held(core);
+      end
+      end_checks();
+    endtask
+
     static task run_test(input string test_name);
       case (test_name)
         "workload": test_workload();
@@ -2403,6 +2674,7 @@ package kochia_spl_tests_pkg;
         "reset_fabric": test_reset_fabric();
         "bist": test_bist();
         "misuse": test_misuse();
+        "control_loads": test_control_loads();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
