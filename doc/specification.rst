@@ -691,13 +691,16 @@ The RTL is frozen at commit 5d539aa, whose last change registered the bank wake 
 clock tree (run R04). From then on an RTL change needs a reason from a report, a review finding or a failing test,
 and the commit names it.
 
-One change has been made since the freeze. The port-facing clock gates missed their enable setup after the clock
-tree, by up to 88 ps in run R05 and 110 ps in run R10, because each enable was built in three cells after the port
-while the gate's clock pin sits about 155 ps ahead of the registers. Each core port now keeps a registered copy of
-``core_req_ready`` for each skid entry (``entry_ready``, high for the entry that the next request fills), and the
-header ingress keeps ``commit_ready``, a registered copy of ``hdr_tready`` between headers. Each gate's enable is
-then the port's valid and one register, a single cell from the port. The enables equal the former ones in every
-reachable state, which the k-induction proofs of ``make formal`` show, and no port changes its behaviour.
+Two changes have been made since the freeze. In the first, the port-facing clock gates missed their enable setup after
+the clock tree, by up to 88 ps in run R05 and 110 ps in run R10, because each enable was built in three cells after the
+port while the gate's clock pin sits about 155 ps ahead of the registers. Each core port now keeps a registered copy of
+``core_req_ready`` for each skid entry (``entry_ready``, high for the entry that the next request fills), and the header
+ingress keeps ``commit_ready``, a registered copy of ``hdr_tready`` between headers. Each gate's enable is then the
+port's valid and one register, a single cell from the port. The enables equal the former ones in every reachable state,
+which the k-induction proofs of ``make formal`` show, and no port changes its behaviour.
+
+The second, after the failing testbench run ``control_loads``, gives each core port a second control-word register
+(64 gated flops), so that control-page loads issue in every cycle as the load pipeline describes.
 
 Protocol models
 ---------------
