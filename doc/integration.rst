@@ -364,8 +364,10 @@ AHB-Lite configuration port):
 1. Hold every core away from the scratchpad, in reset or parked outside the block, until the run is done.
 2. Write 1 to bit 0 of ``BIST_CONTROL`` (0x018). The core ports stall at once and the header stream at the next
    header boundary. The run starts when the block is quiet.
-3. Poll ``BIST_STATUS`` (0x01C). Bit 1 is done and bit 2 pass. Bits 16 to 26 flag a failing macro (banks 0 to 7,
-   ring of cores 0 to 3, ring of cores 4 to 7, pull tracker), and bit 3 shows a run aborted by ``rst_n``.
+3. Poll ``BIST_STATUS`` (0x01C) until bit 0 reads 0, then read the result. Bit 1 is done and bit 2 pass. Bits 16
+   to 26 flag a failing macro (banks 0 to 7, ring of cores 0 to 3, ring of cores 4 to 7, pull tracker), and bit 3
+   shows a run aborted by ``rst_n``. Until the new run has cleared them, bits 1 to 3 still show the previous run, so
+   done alone does not mark the end of this one.
 
 The run is March C- on all macros in parallel, about 2,600 ``clk`` cycles (2.9 us). Afterwards every slot is free,
 every ring empty and the scratchpad holds zeros, so the cores start again from an empty state.
