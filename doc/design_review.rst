@@ -242,9 +242,10 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
      - ``hresetn`` is deasserted synchronously to ``hclk``. The address-phase registers take it straight from the port
        as their synchronous reset and work from the first cycle after it rises. An access that lands while the
        synchronized reset is still asserted has its data phase extended until that reset ends, and is then
-       performed.
-     - ``reset_fabric``
-     - passes, bench at dd945d9
+       performed. That path from the port is timed as an ordinary ``hclk`` input, for setup and hold.
+     - ``reset_fabric``; the path's checks in R25
+     - passes, bench at dd945d9; on R25's extracted pass 14 snapshot hold +13.0 ps at FF and setup +1,204 ps
+       at SS in ``func``, hold +15.2 ps at FF in ``shift``; not yet in a sign-off run
 
 Found by the protocol models
 ----------------------------

@@ -236,3 +236,13 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 0
      - 12 (sign-off routing), 2 lvs shorts
      - 16,137
+   * - `R25 <r25_control_word.rst>`_
+     - ae06440, clean build folder
+     - synthesis to the router's fifteenth pass (stopped at the end of the session); routed figures on the pass 14
+       snapshot before the swap ECO
+     - -287.45 (snapshot); -12.89 (tree stage)
+     - -358,624 (snapshot)
+     - -48.02 (FF, snapshot); -35.17 (tree stage)
+     - 0
+     - 10 (router, after pass 15)
+     - 16,618 (snapshot)

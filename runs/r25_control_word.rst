@@ -1,0 +1,260 @@
+R25 The second control-word register and the narrowed hresetn exceptions, laid out from a clean build folder
+============================================================================================================
+
+R25 runs ``make build/pnr/4_route.odb`` at commit ae06440 in an empty build folder: synthesis, floorplan,
+placement, the tree stage, global route and the router, with the flow of 6ff1ae9 unchanged. Two changes came in
+at ae06440, both ahead of any layout:
+
+- ``rtl/core_port.sv``: a control-page load's word is taken at issue, as before, and moved on in stage 2 to a second
+  register that the read crossbar reads in stage 3. Before, one register held it from issue to stage 3, so a second
+  control-page load waited while the first was in stage 2. The testbench run ``control_loads`` (4fbf303) fails on
+  fc46da2's RTL with 246 errors, the first at core 3's third ``STATUS`` load (taken at edge 190, due at 189), and
+  passes on ae06440 with 1,421 checks. The eleven other runs, coverage (99.8% of lines, 99.4% of branches) and
+  mutants (28 of 30 caught, 19 of 20 in control logic, survivors 5, 24 and 95 as before) pass.
+- ``constraints/kochia_spl.sdc``: the maximum-delay bound and the hold false path on ``hresetn`` end at the four set
+  and reset pins of ``u_hreset_sync``. Its synchronous path to the AHB address-phase registers, and in ``shift``
+  mode its path through the test bypass, are now ordinary ``hclk`` inputs with setup and hold checks.
+
+Synthesis
+---------
+
+The new registers add 512 flops and one clock gate in each port::
+
+    synth cells 52806
+    synth logic_cells 47367
+    synth flops 11278
+    synth clock_gates 181
+
+Stages
+------
+
+Times are wall-clock on this host, with the testbench and CI runs beside the later stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R25
+     - R20 or R21, RTL of c643a2f
+   * - synthesis, floorplan, grid, pins, scan swap
+     - 4 minutes
+     -
+   * - global placement, stitching
+     - 10 minutes
+     -
+   * - repair, legal placement, trial global route
+     - 32 minutes; setup -2.83 ps, hold +1.73 ps, 15,668 um2 (57%)
+     -
+   * - tree stage
+     - 36 minutes; setup -12.89 ps (-282.36 ps in all), hold -35.17 ps, 2,270 hold cells, 16,449 um2 (60%)
+     - R20: setup -18.49 ps (-262.04 ps in all), hold -8.65 ps, 1,979 hold cells
+   * - register clock arrivals (``make pnr-clock-image``)
+     - 465.3 to 555.2 ps (89.9 ps), mean 519.4 ps, 11,031 registers
+     - R20: 505.0 to 586.9 ps (81.9 ps), mean 529.1 ps
+   * - global route
+     - 14 minutes; no overflow after 14 extra iterations, 1,081,995 um, 41.84% (M2 55.1%, M3 50.1%, M4 51.3%)
+     - R21: 10 extra iterations, 1,022,720 um, 40.52%
+   * - global route: setup and hold on the estimate, before its electrical repair
+     - -507.08 ps (-134,829 ps in all), -44.43 ps
+     - R20: -155.35 ps (-39,922 ps in all), -49.72 ps
+
+The tree stage's hold repair closed hold (+10.0 ps) with 2,270 ``HB4xp67``, and the setup repair after it took hold
+back to -35.17 ps. Its worst hold paths run from ``core_req_addr`` into core 2's entry registers, through a hold
+buffer (``hold20817``) that ends the stage as a ``BUFx4_ASAP7_75t_SL``. Of the 2,270 hold cells the stage's
+database holds 2,252, 78 of them resized to ``BUFx4_ASAP7_75t_SL`` (a count by instance name on ``3_cts.odb``), so
+the setup repair after the hold repair removed or sped up hold cells on the core port inputs, whose setup and hold
+budgets meet there. R20's stage ended at -8.65 ps with the same script.
+
+A trial tree stage on R25's placement (a scratch copy of ``flow/cts.tcl`` in the build cache, not committed) set
+every cell of the hold repair don't-touch before that last setup repair, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - setup at SS
+     - hold at FF
+   * - R25, ``flow/cts.tcl``
+     - -12.89 ps (-282.36 ps in all)
+     - -35.17 ps
+   * - trial, hold cells kept
+     - -66.51 ps (-1,247.12 ps in all)
+     - +5.05 ps
+
+The trial's worst setup paths run from ``core_req_addr`` and ``core_req_valid`` into core 0's and core 4's bank
+wake registers and port gate, the same input paths whose hold cells the last repair had sped up. Setup and hold of
+the core port inputs meet at those registers, so neither order of repair closes both; the trial's stage is not
+used further.
+
+On the global route's estimate the worst setup path runs from the core reset synchronizer into the enable of the
+read return's completion gate, through a ``BUFx2`` that drives 80 fF (287 ps of slew) and a ``NAND2x1`` whose output
+takes 703 ps. The stage's electrical repair then fixed 447 slew and 6 capacitance misses with 796 buffers; the
+stage reports timing only before that repair, so the figure after it is not known. The next paths, -319 ps from
+core 1's read pointer into the entry ready registers of cores 3 and 4, are the core port paths of the R23 record.
+
+.. image:: images/r25_groute_congestion.png
+   :width: 480
+   :alt: R25 global-route congestion: the north band above the bank row is the hottest region, then the south band
+
+.. image:: images/r25_cts_clock.png
+   :width: 480
+   :alt: R25 clock tree at the tree stage: tree wires and register clock arrivals at SS, 465 to 555 ps
+
+The hresetn paths
+-----------------
+
+With the narrowed exceptions, these checks were read on the tree stage's database with placement parasitics, in
+a scratch OpenROAD session that sources ``flow/common.tcl``, loads ``3_cts.odb`` with ``::clock_tree_built`` set,
+and reports the paths from ``hresetn`` at each corner in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - hold at FF, worst
+     - setup at SS, worst
+     - synchronizer bound (SS)
+   * - ``func``
+     - +17.68 ps (``error_second_reg``), +27.97 ps (``data_valid_reg``)
+     - +1,191.32 ps (``data_index[1]_reg``)
+     - +1,333 ps at ``u_stage_first/SETN``
+   * - ``shift``
+     - +20.98 ps (``error_second_reg``)
+     - met
+     -
+
+The flow mode repairs hold on the ``func`` path, since it is functional there; the ``shift`` path through the test
+bypass is repaired by no stage, and met on its own. These are tree-stage figures; the routed and extracted figures
+are not known until the layout is routed.
+
+The router's passes
+-------------------
+
+The router ran with 12 threads from 05:30, with the CI run and the trial tree stage beside its first passes. Its
+counts are close to R23's pass for pass, and its times are shorter, since R23 ran beside more trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+     - R23
+   * - initial
+     - 48,932
+     - 28:22
+     - 45,174
+   * - 1
+     - 15,462
+     - 43:32
+     - 14,369
+   * - 2
+     - 14,268
+     - 34:29
+     - 13,189
+   * - 3
+     - 2,566
+     - 19:46
+     - 2,541
+   * - 4
+     - 1,120
+     - 7:43
+     - 874
+   * - 5
+     - 582
+     - 6:54
+     - 469
+   * - 6
+     - 376
+     - 4:25
+     - 307
+   * - 7
+     - 312
+     - 3:27
+     - 220
+   * - 8
+     - 245
+     - 4:35
+     - 197
+   * - 9
+     - 136
+     - 3:51
+     - 136
+   * - 10
+     - 29
+     - 4:16
+     - 64
+   * - 11
+     - 15
+     - 3:39
+     - 26
+   * - 12
+     - 12
+     - 3:15
+     - 22
+   * - 13
+     - 11
+     - 2:22
+     - 18
+
+The initial pass and passes 1 to 13 took 2 hours 52 minutes, against R23's 4 hours 46 minutes for the same passes.
+The count then held at 10 after passes 14 and 15, and the router was still running when this record was written;
+it ends with the session, so the stage writes no database of its own.
+
+Routed figures from a pass snapshot
+-----------------------------------
+
+To read the routed layout before the router ends, the tail of ``flow/route.tcl`` (fill, supply connection,
+extraction, the stage report) ran in a scratch folder on the router's snapshot after pass 14
+(``route_passes/drt_iter14.odb``, 10 violations), with the hresetn reports of the tree stage added. These are
+figures before the swap ECO, on a layout with 10 router violations left:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - R25, pass 14 snapshot
+     - R23, routed, before the swaps
+   * - setup at SS
+     - -287.45 ps (-358,624 ps in all)
+     - -179.35 ps
+   * - hold at FF
+     - -48.02 ps (-3,110 ps in all)
+     -
+   * - cell area
+     - 16,618 um2 (60%)
+     - 16,137 um2 after the swaps
+
+The worst setup path runs from core 4's read pointer into bank 4's SRAM write enable. About 1,100 ps of it is
+logic, as in the R23 record, and its last two cells are an ``INVx1`` that drives 29.4 fF of routed wire (332 ps of
+slew) and the ``AOI21x1`` behind it (196 ps), the slew on routed nets that R24's electrical check counts. The next
+paths, -240 ps, are core 1's read pointer into the entry ready registers of cores 4 and 0. The worst hold paths are
+the core port inputs of the tree stage (``core_req_valid[4]`` into core 4's ``entry_valid[1]``).
+
+The hresetn paths on the extracted snapshot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - hold at FF
+     - hold at SS
+     - setup at SS
+   * - ``func``
+     - +13.04 ps (``error_second_reg``)
+     - +33.13 ps
+     - +1,204.09 ps (``data_index[1]_reg``); synchronizer bound +1,237 ps
+   * - ``shift``
+     - +15.23 ps (``error_second_reg``)
+     - +37.66 ps
+     - met (+1,536 ps at ``ahb_hreadyout``, through the test bypass)
+
+Both modes meet setup and hold on the narrowed constraints with routed wires. The shift figures come from a second
+scratch session on the same extracted snapshot with ``KOCHIA_MODE=shift``.
+
+Not run
+-------
+
+The router to its end, the swap ECO, the final database, GDS, views, ``signoff run`` and the project's checks on
+R25's layout. The figures above come from the flow's stage reports and scratch OpenROAD sessions, not from the
+sign-off command. The README's layout figures therefore stay R24's, of the RTL and constraints before ae06440.

@@ -15,13 +15,23 @@ notes for the cluster owner `doc/integration.rst`, and the findings of the revie
 
 ## Status
 
-**The block is not signed off.** R24 is the first sign-off run on a routed layout at the specification's outline
-(211.9 x 134.2 um): `make -j4 signoff` (`ECO_CELLS` at its default of 0) in the working build at commit 6ff1ae9,
-on R23's routed database, with the stamps of the stages up to the swap ECO held old (`make -o`), so it is not a
-clean build. The chain behind
-it: R20's tree database (the tree stage of 99c1dbc on R19's placement), R21's global route, R23's router (the router
-stage of 1017a16, stopped after thirteen passes by `ROUTE_END_ITER=13`, 18 violations left), the threshold swaps
-(2,032 cells, setup -179.35 to -91.73 ps), then the final database, GDS, views and `signoff run` in both modes.
+**The block is not signed off.** The RTL and constraints changed at ae06440, after the last sign-off run (R24):
+control-page loads now issue in every cycle and return at edge n+4 like scratchpad loads (testbench run `control_loads`,
+which fails on the RTL before it), and the exceptions on `hresetn` now end at the set and reset pins of its
+synchronizer, so that its synchronous path to the AHB address-phase registers keeps the ordinary `hclk` input budget
+with setup and hold checks. R25 lays out that RTL and those constraints in a clean build folder (R25: through the
+router's fifteenth pass, 10 violations left, when the session ended; on the extracted snapshot of pass 14, before the
+swap ECO, setup -287.45 ps and hold -48.02 ps, and the `hresetn` paths meet setup and hold in both modes, hold +13.0 ps
+at FF in `func` and +15.2 ps in `shift`). The routed layout of the repaired design and its sign-off are open, so every
+layout figure below except R25's is R24's, of the RTL and constraints before ae06440.
+
+R24 is the first sign-off run on a routed layout at the specification's outline (211.9 x 134.2 um):
+`make -j4 signoff` (`ECO_CELLS` at its default of 0) in the working build at commit 6ff1ae9, on R23's routed
+database, with the stamps of the stages up to the swap ECO held old (`make -o`), so it is not a clean build. The
+chain behind it: R20's tree database (the tree stage of 99c1dbc on R19's placement), R21's global route, R23's
+router (the router stage of 1017a16, stopped after thirteen passes by `ROUTE_END_ITER=13`, 18 violations left), the
+threshold swaps (2,032 cells, setup -179.35 to -91.73 ps), then the final database, GDS, views and `signoff run` in
+both modes.
 
 In R24's sign-off run these checks pass: lock, placement, size, structure, design, grid, bench, coverage,
 crossings, equiv, parasitics, corners, macros, power, gatesim, mutants, rtl, exceptions, constrained and sdc; drc
@@ -56,19 +66,20 @@ SRAM idle enables (0%), the idle and quarter power ratios (12.9% and 35.5% of fu
 shift (12 of 12 chains, 10,762 flops) and utilization with skew (60.0%; clk skew 352 ps, insertion 432 to 605 ps at
 SS on the extracted wires). BIST on the final netlist passes with a fault seen in every macro (zero-delay).
 
-The RTL is that of c643a2f, the frozen RTL of 5d539aa with the one change after the freeze that its specification
-note records. `make ci` passed on clean clones of 825e99b, 6ff1ae9 and 11259a0 (5 passed, 0 failed each); the
-commits after 11259a0 change documents only. This README describes the flow of 6ff1ae9 and the documents after it;
-its R24 figures come from the working build at 6ff1ae9, with the bump map committed in b7a645a for `ir`. Figures
+The RTL is that of ae06440, the frozen RTL of 5d539aa with the two changes after the freeze that its specification note
+records; R24's layout has the first of them only (the RTL of c643a2f). `make ci` passed on a clean clone of 3f92e34 (5
+passed, 0 failed); the commits after it change documents and run records only. This README describes the flow of
+6ff1ae9, which R25 runs unchanged, with the constraints of ae06440. Its R24 figures come from the working build at
+6ff1ae9, with the bump map committed in b7a645a for `ir`, and its R25 figures from the clean build at ae06440. Figures
 that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| header rate | at most 4.0 cycles a header (225 Mpps) | 4.00 | bench `workload`, `make ci` at 5006237 |
-| load latency without conflict | within 5 cycles | 4 cycles | bench runs `idle`, `conflicts` |
+| header rate | at most 4.0 cycles a header (225 Mpps) | 4.00 | bench `workload`, `make ci` at 3f92e34 |
+| load latency without conflict | within 5 cycles | 4 cycles, control-page loads back to back included | bench runs `idle`, `conflicts`, `control_loads` at 4fbf303 |
 | setup, core clock | 1.111 ns at SS, 0.63 V, 100 C with OCV | -91.73 ps on the final layout (398 endpoints, TNS -5.95 ns; core ports into their entry ready and the bank store queues), after 2,032 threshold swaps from -179.35 ps; -33.34 ps after the ECO with new cells, whose router does not converge (trial) | R24 `signoff` slack; R23; R24 record |
 | hold | at FF, 8 ps uncertainty | -36.86 ps at FF (305 endpoints, a bank 7 scan path), -17.2 ps at SS (10), -29.6 ps at TT (19); -7.13 ps after the ECO with new cells (trial) | R24 `signoff` slack; R24 record |
-| synthesized logic cells | about 50,000 | 45,562 at STORE_DEPTH 6 | R01 |
+| synthesized logic cells | about 50,000 | 47,367 at STORE_DEPTH 6 (45,562 in R01) | R25 synthesis at ae06440 |
 | SLVT share | at most 28% of cells | 15.2% | R24 final netlist, `make vt-mix` |
 | flops behind clock gates | at least 90% | 98.1% | R24 final netlist, `make clock-gating` |
 | idle standard-cell power | at most 15% of full load, at TT | 12.9% at TT (estimate, with the SPEF); 21.1% at SS, reported only | R24 final layout, `make power` and `make power-table` |
@@ -82,20 +93,28 @@ that rest on the SRAM models are estimates.
 | detailed-route violations | none | 12 in sign-off's count (3 shorts, 5 spacing on M3 and M4, 4 end-of-line on M2), 18 in the router's after thirteen passes (4 h 46 min, stopped by `ROUTE_END_ITER=13`); 2 shorts in lvs; drc passes on 62 of 308 windows | R24 `signoff` routing, lvs and drc; R23 router |
 | scan | every chain shifts | 12 of 12 chains, 10,762 flops | R24 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, the injected faults reported on all eleven macros (zero-delay) | R24 final netlist, `make bist-netlist` |
-| mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 5006237 |
-| coverage | 90% of lines and branches | 99.8% and 99.4% | `make ci` at 5006237 |
+| mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 3f92e34 |
+| coverage | 90% of lines and branches | 99.8% and 99.4% | `make ci` at 3f92e34 |
 
-Closed: the specification, interface, integration notes and review tables; the protocol models (`make model`);
-the full RTL with STORE_DEPTH 6 and its one change after the freeze, proved equal at the gate enables (`make
-formal`); the testbench with all eleven runs passing, mutants and coverage, all in CI; mutant survivors 5 and 24
-proved to change no port (`make formal`); the floorplan at the specification's outline (R11); placement, clock tree,
-global route without overflow, the router as a stage of its own that keeps a database after each pass (R23), the
-swap ECO, GDS and the hand-off views at that outline (R24); the views' load test (`make views-check`, R12 on R10's
-database); the power, IR and BIST scripts (`make power-table`, `make bist-netlist`), run on R24's final layout; the
-clock tree picture (`make pnr-clock-image`).
+Closed: the specification, interface, integration notes and review tables; the protocol models (`make model`); the full
+RTL with STORE_DEPTH 6 and its two changes after the freeze (the port-facing gate enables, proved equal by `make
+formal`, and the second control-word register, with control-page loads one a cycle at n+4); the testbench with all
+twelve runs passing, mutants and coverage, all in CI; mutant survivors 5 and 24 proved to change no port (`make
+formal`); the `hresetn` exceptions narrowed to its synchronizer (its address-phase path meets setup and hold at R25's
+tree stage and on its routed pass 14 snapshot in both modes, before sign-off); the floorplan at the specification's
+outline (R11); placement, clock tree, global route without overflow, the router as a stage of its own that keeps a
+database after each pass (R23), the swap ECO, GDS and the hand-off views at that outline (R24, RTL before ae06440); the
+views' load test (`make views-check`, R12 on R10's database); the power, IR and BIST scripts (`make power-table`, `make
+bist-netlist`), run on R24's final layout; the clock tree picture (`make pnr-clock-image`).
 
 Open:
 
+- The layout of the current RTL and constraints (ae06440). R25 ran from a clean build folder through global route
+  and fifteen router passes (48,932 violations after the initial pass, 10 after passes 14 and 15, R25 record), and
+  stopped at the end of the session; the router's end, the swap ECO, the final database, views and sign-off on it
+  are still to run, so the sign-off figures here are R24's. On the pass 14 snapshot setup is -287.45 ps (a routed
+  slew path into bank 4's write enable) against R23's -179.35 ps before the swaps, and hold -48.02 ps on the core
+  port inputs, where the tree stage's last setup repair had removed or sped up 96 of its hold cells (R25 record).
 - Routing to zero violations, and the router's time. The router's search-and-repair leaves 17 to 18 violations
   after thirteen to sixteen passes and about five hours (R21, R23); sign-off counts 12 in R24 at two spots in the
   north band. The goal of about two hours for the router is missed after R14 to R23's changes (padding, strap
@@ -116,6 +135,8 @@ Open:
 - Mutant 95 (the status sink's acknowledge inverted) survives. It only delays the status capture by one `hclk`
   edge, the same as a legal three-edge crossing, so no test that follows the specification can kill it.
 - The power ratios are held at TT. At SS and 100 C the ratios are 21.1% and 41.6% (R24, reported only).
+- `ahb_hreadyout` is low from `hresetn` falling in a data phase until the next `hclk` edge, where AHB-Lite asks a
+  subordinate to hold it high during reset. The documents state this behaviour; the RTL is unchanged.
 - BIST on the netlist is zero-delay: Icarus cannot compile the bench and Verilator applies no SDF.
 - The ring fault of the BIST fault run finds its memory by the instance name `g_memory[0]`, so a renamed instance
   would make that run fail.
@@ -146,3 +167,8 @@ The protocol models need Debian's `rumur` package.
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes. A value
 of `ROUTE_END_ITER` on make's command line is not part of the content stamps, so remove `build/pnr/4_route.odb`
 when changing it; the same holds for `ECO_CELLS` and `build/pnr/4_eco_cells.odb`.
+
+Two ECO scripts on a routed database stay in the tree outside the default chain and CI. `flow/eco_cells.tcl` (with
+`flow/eco_cells.sh`) runs only with `ECO_CELLS=1` and last ran at 6ff1ae9 on R23's database (R24).
+`flow/eco_reroute.tcl` is in no make rule and last ran at 5aaa898 on R10's database (R11). R25's layout needs neither:
+it is a new run of the whole flow, not an ECO.
