@@ -116,8 +116,8 @@ Open:
   slew path into bank 4's write enable) against R23's -179.35 ps before the swaps, and hold -48.02 ps on the core
   port inputs, where the tree stage's last setup repair had removed or sped up 96 of its hold cells (R25 record).
 - Routing to zero violations, and the router's time. The router's search-and-repair leaves 17 to 18 violations
-  after thirteen to sixteen passes and about five hours (R21, R23); sign-off counts 12 in R24 at two spots in the
-  north band. The goal of about two hours for the router is missed after R14 to R23's changes (padding, strap
+  after thirteen to sixteen passes and about five hours (R21, R23), and R25's left 11 after thirteen passes in 2 hours
+  52 minutes and 10 after fifteen; sign-off counts 12 in R24 at two spots in the north band. The goal of about two hours for the router is missed after R14 to R23's changes (padding, strap
   pitch, single-cut stacks, layer derating, the kept tree).
 - The ECO with new cells after routing. Its repair now runs (R24: setup -33.34 ps, hold -7.13 ps on R23's
   database), but its router's first pass counts about 1.4 million violations at 30% of the die, as in R09, and the
