@@ -244,7 +244,7 @@ Each row names the testbench run or flow run that covers it. The testbench runs 
        synchronized reset is still asserted has its data phase extended until that reset ends, and is then
        performed. That path from the port is timed as an ordinary ``hclk`` input, for setup and hold.
      - ``reset_fabric``; the path's checks in R25
-     - passes, bench at dd945d9; on R25's extracted pass 14 snapshot hold +13.0 ps at FF and setup +1,204 ps
+     - passes, bench at dd945d9; on R25's routed and extracted layout hold +14.1 ps at FF and setup +1,203 ps
        at SS in ``func``, hold +15.2 ps at FF in ``shift``; not yet in a sign-off run
 
 Found by the protocol models

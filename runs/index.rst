@@ -238,11 +238,10 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 16,137
    * - `R25 <r25_control_word.rst>`_
      - ae06440, clean build folder
-     - synthesis to the router's fifteenth pass (stopped at the end of the session); routed figures on the pass 14
-       snapshot before the swap ECO
-     - -287.45 (snapshot); -12.89 (tree stage)
-     - -358,624 (snapshot)
-     - -48.02 (FF, snapshot); -35.17 (tree stage)
+     - synthesis to the router's end (0 violations after 21 passes) and the swap ECO
+     - -288.55 (routed, before the swaps); -219.44 after the swaps
+     - -359,451 (routed)
+     - -48.02 (FF, routed)
      - 0
-     - 10 (router, after pass 15)
-     - 16,618 (snapshot)
+     - 0 (router)
+     - 16,618 (routed)

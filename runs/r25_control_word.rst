@@ -2,7 +2,7 @@ R25 The second control-word register and the narrowed hresetn exceptions, laid o
 ============================================================================================================
 
 R25 runs ``make build/pnr/4_route.odb`` at commit ae06440 in an empty build folder: synthesis, floorplan,
-placement, the tree stage, global route and the router, with the flow of 6ff1ae9 unchanged. Two changes came in
+placement, the tree stage, global route and the router, with the flow of 6ff1ae9 unchanged, then the swap ECO. Two changes came in
 at ae06440, both ahead of any layout:
 
 - ``rtl/core_port.sv``: a control-page load's word is taken at issue, as before, and moved on in stage 2 to a second
@@ -139,7 +139,7 @@ counts are close to R23's pass for pass, and its times are shorter, since R23 ra
    * - pass
      - violations after it
      - time
-     - R23
+     - R23 (R21 after pass 13)
    * - initial
      - 48,932
      - 28:22
@@ -196,30 +196,67 @@ counts are close to R23's pass for pass, and its times are shorter, since R23 ra
      - 11
      - 2:22
      - 18
+   * - 14
+     - 11
+     - 2:24
+     - 18
+   * - 15
+     - 10
+     - 2:34
+     - 17
+   * - 16
+     - 10
+     - 2:03
+     - 17
+   * - 17
+     - 11
+     - 8:43
+     - 
+   * - 18
+     - 11
+     - 1:33
+     - 
+   * - 19
+     - 2
+     - 9:09
+     - 
+   * - 20
+     - 2
+     - 0:52
+     - 
+   * - 21
+     - 0
+     - 5:22
+     - 
 
-The initial pass and passes 1 to 13 took 2 hours 52 minutes, against R23's 4 hours 46 minutes for the same passes.
-The count then held at 10 after passes 14 and 15, and the router was still running when this record was written;
-it ends with the session, so the stage writes no database of its own.
+The router ended after its 21st pass with no violation, in 3 hours 24 minutes (30.3 CPU hours, peak 30.6 GB), where
+R21 and R23 stalled at 17 to 18 from their thirteenth pass (R23 was stopped there). Its report file is empty, and
+``check_antennas`` finds nothing. This is the first run at the specification's outline whose router ends clean.
 
-Routed figures from a pass snapshot
------------------------------------
+Routed and extracted
+--------------------
 
-To read the routed layout before the router ends, the tail of ``flow/route.tcl`` (fill, supply connection,
-extraction, the stage report) ran in a scratch folder on the router's snapshot after pass 14
-(``route_passes/drt_iter14.odb``, 10 violations), with the hresetn reports of the tree stage added. These are
-figures before the swap ECO, on a layout with 10 router violations left:
+The route stage's own report on ``4_route.odb``, with its SPEF at both corners, before the swap ECO:
+
+.. code-block:: text
+
+   4_route timing, setup at SS and hold at FF (ps):
+   worst slack max -288.55
+   tns max -359451.12
+   worst slack min -48.02
+   Design area 16618 um^2 60% utilization.
 
 .. list-table::
    :header-rows: 1
 
    * -
-     - R25, pass 14 snapshot
+     - R25, routed
      - R23, routed, before the swaps
    * - setup at SS
-     - -287.45 ps (-358,624 ps in all)
+     - -288.55 ps (-359,451 ps in all)
      - -179.35 ps
    * - hold at FF
-     - -48.02 ps (-3,110 ps in all)
+     - -48.02 ps
      -
    * - cell area
      - 16,618 um2 (60%)
@@ -229,32 +266,46 @@ The worst setup path runs from core 4's read pointer into bank 4's SRAM write en
 logic, as in the R23 record, and its last two cells are an ``INVx1`` that drives 29.4 fF of routed wire (332 ps of
 slew) and the ``AOI21x1`` behind it (196 ps), the slew on routed nets that R24's electrical check counts. The next
 paths, -240 ps, are core 1's read pointer into the entry ready registers of cores 4 and 0. The worst hold paths are
-the core port inputs of the tree stage (``core_req_valid[4]`` into core 4's ``entry_valid[1]``).
+the core port inputs of the tree stage (``core_req_valid[4]`` into core 4's ``entry_valid[1]``). These figures read
+the same on the router's snapshot after pass 14, taken while the router ran, within 1.1 ps.
 
-The hresetn paths on the extracted snapshot:
+The hresetn paths on the routed, extracted database, each mode in a scratch OpenROAD session of its own that loads
+``4_route.odb`` and ``4_route.spef`` with the sign-off mode set (``KOCHIA_MODE``):
 
 .. list-table::
    :header-rows: 1
 
    * - mode
-     - hold at FF
-     - hold at SS
-     - setup at SS
+     - hold at FF, worst
+     - setup at SS, worst
    * - ``func``
-     - +13.04 ps (``error_second_reg``)
-     - +33.13 ps
-     - +1,204.09 ps (``data_index[1]_reg``); synchronizer bound +1,237 ps
+     - +14.12 ps (``error_second_reg``)
+     - +1,202.54 ps (``data_index[1]_reg``)
    * - ``shift``
      - +15.23 ps (``error_second_reg``)
-     - +37.66 ps
-     - met (+1,536 ps at ``ahb_hreadyout``, through the test bypass)
+     - +1,535.99 ps (``ahb_hreadyout``, through the test bypass)
 
-Both modes meet setup and hold on the narrowed constraints with routed wires. The shift figures come from a second
-scratch session on the same extracted snapshot with ``KOCHIA_MODE=shift``.
+Both modes meet setup and hold on the narrowed constraints with routed wires.
 
+The swap ECO
+------------
+
+``make build/pnr/4_eco.odb`` then ran the threshold-swap ECO of the chain (``flow/eco.tcl`` and
+``flow/eco_apply.py``) on the routed database, in 14 minutes::
+
+    eco: 3061 cells swapped to another threshold, 15 resizes put back
+    4_eco timing, setup at SS and hold at FF (ps):
+    worst slack max -219.44
+    tns max -64060.18
+    worst slack min -48.02
+    eco_apply: 3061 cells swapped to another threshold, wires of 65378 signal nets unchanged
+
+The 15 resizes put back are hold cells that the repair had turned into ``BUFx4_ASAP7_75t_SL``, as in R23. Setup
+went from -288.55 to -219.44 ps (R23: -179.35 to -91.73 ps), and its worst paths now run from core 7's entry
+address register into the write enables of banks 4 and 6 (-219.44 and -173.16 ps), through the routed slew of the
+path above. Hold is unchanged, since swaps only speed cells up.
 Not run
 -------
 
-The router to its end, the swap ECO, the final database, GDS, views, ``signoff run`` and the project's checks on
-R25's layout. The figures above come from the flow's stage reports and scratch OpenROAD sessions, not from the
+The final database, GDS, views, ``signoff run`` and the project's checks on R25's layout. The figures above come from the flow's stage reports and scratch OpenROAD sessions, not from the
 sign-off command. The README's layout figures therefore stay R24's, of the RTL and constraints before ae06440.

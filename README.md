@@ -19,10 +19,10 @@ notes for the cluster owner `doc/integration.rst`, and the findings of the revie
 control-page loads now issue in every cycle and return at edge n+4 like scratchpad loads (testbench run `control_loads`,
 which fails on the RTL before it), and the exceptions on `hresetn` now end at the set and reset pins of its
 synchronizer, so that its synchronous path to the AHB address-phase registers keeps the ordinary `hclk` input budget
-with setup and hold checks. R25 lays out that RTL and those constraints in a clean build folder (R25: through the
-router's fifteenth pass, 10 violations left, when the session ended; on the extracted snapshot of pass 14, before the
-swap ECO, setup -287.45 ps and hold -48.02 ps, and the `hresetn` paths meet setup and hold in both modes, hold +13.0 ps
-at FF in `func` and +15.2 ps in `shift`). The routed layout of the repaired design and its sign-off are open, so every
+with setup and hold checks. R25 lays out that RTL and those constraints in a clean build folder (R25: the router ended
+with no violation after 21 passes in 3 h 24 min; routed and extracted, before the swap ECO, setup -288.55 ps and hold
+-48.02 ps, and the `hresetn` paths meet setup and hold in both modes, hold +14.1 ps at FF in `func` and +15.2 ps in
+`shift`; the swap ECO then took setup to -219.44 ps). Its final database, views and sign-off are still to run, so every
 layout figure below except R25's is R24's, of the RTL and constraints before ae06440.
 
 R24 is the first sign-off run on a routed layout at the specification's outline (211.9 x 134.2 um):
@@ -89,8 +89,8 @@ that rest on the SRAM models are estimates.
 | outline | at most 28,600 um2, 1.6:1 at 54% of cells and macros over the core | 211.9 x 134.2 um, 28,434 um2 in sign-off's count, 1.60:1 | R24 `signoff` goals |
 | slew and capacitance | within the limits of the Liberty views and the SDC | 2,188 pins over 0.32 ns at SS (up to 0.576 ns), 46 at TT, 34 at FF; 25 to 30 over capacitance | R24 `signoff` electrical |
 | clock skew and insertion | measured | clk 352 ps, insertion 432 to 605 ps; hclk 184 ps, 147 to 189 ps (SS, extracted wires) | R24 final layout, `make utilization-skew` |
-| routing overflow | none | none after 10 extra iterations (40.5%, 1,022,720 um) | R21 global route, which R23 and R24 route |
-| detailed-route violations | none | 12 in sign-off's count (3 shorts, 5 spacing on M3 and M4, 4 end-of-line on M2), 18 in the router's after thirteen passes (4 h 46 min, stopped by `ROUTE_END_ITER=13`); 2 shorts in lvs; drc passes on 62 of 308 windows | R24 `signoff` routing, lvs and drc; R23 router |
+| routing overflow | none | none after 10 extra iterations (40.5%, 1,022,720 um); R25: none after 14 (41.8%, 1,081,995 um) | R21 global route, which R23 and R24 route; R25 global route |
+| detailed-route violations | none | 12 in sign-off's count (3 shorts, 5 spacing on M3 and M4, 4 end-of-line on M2), 18 in the router's after thirteen passes (4 h 46 min, stopped by `ROUTE_END_ITER=13`); 2 shorts in lvs; drc passes on 62 of 308 windows; R25's router on the RTL of ae06440: 0 after 21 passes (3 h 24 min), not yet in sign-off | R24 `signoff` routing, lvs and drc; R23 router; R25 router |
 | scan | every chain shifts | 12 of 12 chains, 10,762 flops | R24 final netlist, `make scan-shift` |
 | BIST on the final netlist | every macro, fault seen | clean run passes, the injected faults reported on all eleven macros (zero-delay) | R24 final netlist, `make bist-netlist` |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | `make ci` at 3f92e34 |
@@ -101,7 +101,7 @@ RTL with STORE_DEPTH 6 and its two changes after the freeze (the port-facing gat
 formal`, and the second control-word register, with control-page loads one a cycle at n+4); the testbench with all
 twelve runs passing, mutants and coverage, all in CI; mutant survivors 5 and 24 proved to change no port (`make
 formal`); the `hresetn` exceptions narrowed to its synchronizer (its address-phase path meets setup and hold at R25's
-tree stage and on its routed pass 14 snapshot in both modes, before sign-off); the floorplan at the specification's
+tree stage and on its routed, extracted database in both modes, before sign-off); the floorplan at the specification's
 outline (R11); placement, clock tree, global route without overflow, the router as a stage of its own that keeps a
 database after each pass (R23), the swap ECO, GDS and the hand-off views at that outline (R24, RTL before ae06440); the
 views' load test (`make views-check`, R12 on R10's database); the power, IR and BIST scripts (`make power-table`, `make
@@ -109,16 +109,17 @@ bist-netlist`), run on R24's final layout; the clock tree picture (`make pnr-clo
 
 Open:
 
-- The layout of the current RTL and constraints (ae06440). R25 ran from a clean build folder through global route
-  and fifteen router passes (48,932 violations after the initial pass, 10 after passes 14 and 15, R25 record), and
-  stopped at the end of the session; the router's end, the swap ECO, the final database, views and sign-off on it
-  are still to run, so the sign-off figures here are R24's. On the pass 14 snapshot setup is -287.45 ps (a routed
-  slew path into bank 4's write enable) against R23's -179.35 ps before the swaps, and hold -48.02 ps on the core
-  port inputs, where the tree stage's last setup repair had removed or sped up 96 of its hold cells (R25 record).
-- Routing to zero violations, and the router's time. The router's search-and-repair leaves 17 to 18 violations
-  after thirteen to sixteen passes and about five hours (R21, R23), and R25's left 11 after thirteen passes in 2 hours
-  52 minutes and 10 after fifteen; sign-off counts 12 in R24 at two spots in the north band. The goal of about two hours for the router is missed after R14 to R23's changes (padding, strap
-  pitch, single-cut stacks, layer derating, the kept tree).
+- The layout of the current RTL and constraints (ae06440). R25 ran from a clean build folder through global route and
+  the router, which ended clean after 21 passes (R25 record), and the swap ECO (setup -219.44 ps after 3,061 swaps); the
+  final database, views and sign-off on it are still to run, so the sign-off figures here are R24's. Routed, before the
+  swaps, setup is -288.55 ps (a routed slew path into bank 4's write enable) against R23's -179.35 ps, and hold -48.02
+  ps on the core port inputs, where the tree stage's last setup repair had removed or sped up 96 of its hold cells (R25
+  record).
+- Routing to zero violations, and the router's time. The router's search-and-repair leaves 17 to 18 violations after
+  thirteen to sixteen passes and about five hours (R21, R23), and sign-off counts 12 in R24 at two spots in the north
+  band. R25's router, on the RTL of ae06440, ended with no violation after 21 passes in 3 hours 24 minutes, so routing
+  to zero is shown on that layout but not yet in a sign-off run. The goal of about two hours for the router is missed
+  after R14 to R23's changes (padding, strap pitch, single-cut stacks, layer derating, the kept tree).
 - The ECO with new cells after routing. Its repair now runs (R24: setup -33.34 ps, hold -7.13 ps on R23's
   database), but its router's first pass counts about 1.4 million violations at 30% of the die, as in R09, and the
   cause is not found. So setup, hold and slew after routing stay as the route stage leaves them, and the chain
