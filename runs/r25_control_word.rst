@@ -124,8 +124,8 @@ and reports the paths from ``hresetn`` at each corner in each mode:
      -
 
 The flow mode repairs hold on the ``func`` path, since it is functional there; the ``shift`` path through the test
-bypass is repaired by no stage, and met on its own. These are tree-stage figures; the routed and extracted figures
-are not known until the layout is routed.
+bypass is repaired by no stage, and met on its own. These are tree-stage figures; the routed ones follow
+below.
 
 The router's passes
 -------------------
