@@ -304,8 +304,18 @@ The 15 resizes put back are hold cells that the repair had turned into ``BUFx4_A
 went from -288.55 to -219.44 ps (R23: -179.35 to -91.73 ps), and its worst paths now run from core 7's entry
 address register into the write enables of banks 4 and 6 (-219.44 and -173.16 ps), through the routed slew of the
 path above. Hold is unchanged, since swaps only speed cells up.
+
+The final stage (``make build/pnr/reports/5_final.png``: ``flow/final.tcl`` and the layout picture) then wrote the
+final database with the same figures (setup -219.44 ps, TNS -64,060.18 ps, hold -48.02 ps, 16,618 um2 at 60%).
+
+.. image:: images/r25_final.png
+   :width: 720
+   :alt: R25 final layout with a legend of units: core ports north, the bank row in the middle, bank controls south
+         of it, header ingress and payload engine along the south edge
+
 Not run
 -------
 
-The final database, GDS, views, ``signoff run`` and the project's checks on R25's layout. The figures above come from the flow's stage reports and scratch OpenROAD sessions, not from the
-sign-off command. The README's layout figures therefore stay R24's, of the RTL and constraints before ae06440.
+The GDS, views, ``signoff run`` and the project's checks on R25's layout. The figures above come from the flow's stage
+reports and scratch OpenROAD sessions, not from the sign-off command. The README's layout figures therefore stay R24's,
+of the RTL and constraints before ae06440.

@@ -22,7 +22,7 @@ synchronizer, so that its synchronous path to the AHB address-phase registers ke
 with setup and hold checks. R25 lays out that RTL and those constraints in a clean build folder (R25: the router ended
 with no violation after 21 passes in 3 h 24 min; routed and extracted, before the swap ECO, setup -288.55 ps and hold
 -48.02 ps, and the `hresetn` paths meet setup and hold in both modes, hold +14.1 ps at FF in `func` and +15.2 ps in
-`shift`; the swap ECO then took setup to -219.44 ps). Its final database, views and sign-off are still to run, so every
+`shift`; the swap ECO then took setup to -219.44 ps). Its GDS, views and sign-off are still to run, so every
 layout figure below except R25's is R24's, of the RTL and constraints before ae06440.
 
 R24 is the first sign-off run on a routed layout at the specification's outline (211.9 x 134.2 um):
@@ -111,7 +111,7 @@ Open:
 
 - The layout of the current RTL and constraints (ae06440). R25 ran from a clean build folder through global route and
   the router, which ended clean after 21 passes (R25 record), and the swap ECO (setup -219.44 ps after 3,061 swaps); the
-  final database, views and sign-off on it are still to run, so the sign-off figures here are R24's. Routed, before the
+  GDS, views and sign-off on it are still to run, so the sign-off figures here are R24's. Routed, before the
   swaps, setup is -288.55 ps (a routed slew path into bank 4's write enable) against R23's -179.35 ps, and hold -48.02
   ps on the core port inputs, where the tree stage's last setup repair had removed or sped up 96 of its hold cells (R25
   record).
