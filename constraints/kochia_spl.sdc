@@ -125,8 +125,9 @@ port_delays $hclk_outside [expr {0.4 * $hclk_period}] [get_ports hresetn] {}
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # No hold or removal check from an asynchronous reset port
 set_false_path -hold -from [get_ports rst_n]
-# hresetn also resets the AHB address-phase registers synchronously, and that
-# path keeps the ordinary input budget, so only its synchronizer pins are eased
+# hresetn also resets the AHB address-phase registers synchronously and ends the
+# reset-exit wait of ahb_hreadyout; those paths keep the ordinary input and output
+# budgets, so only its synchronizer pins are eased
 set hreset_async [get_pins {u_hreset_sync.u_stage_*/SETN u_hreset_sync.u_stage_*/RESETN}]
 if {[llength $hreset_async] != 4} {
   error "kochia_spl.sdc: expected the four set and reset pins of u_hreset_sync, found [llength $hreset_async]"

@@ -1,7 +1,7 @@
 // AHB-Lite subordinate holding the configuration, BIST and status registers on the fabric clock.
 module config_regs (
   input  logic        hclk,
-  input  logic        hresetn,      // port, for the address-phase capture only
+  input  logic        hresetn,      // port, for the address-phase capture and the reset-exit wait
   input  logic        hreset,       // synchronized
   input  logic        test_mode,
 
@@ -104,7 +104,9 @@ module config_regs (
   end
 
   // DATA PHASE
-  assign reset_wait = (data_valid | data_error) & hreset;
+  // A data phase taken at reset exit waits while hreset is still high. With
+  // hresetn low the wait is off, so that ahb_hreadyout is high in reset.
+  assign reset_wait = (data_valid | data_error) & hreset & hresetn;
   assign error_first = data_error & ~error_second & ~hreset;
 
   assign ahb_hreadyout = ~reset_wait & ~error_first;
