@@ -415,8 +415,8 @@ foreach entry $sram_clocks {
 estimate_parasitics -placement
 repair_clock_nets
 
-# The supplies are joined only after the last clock buffer is in. Kept cells are skipped by later
-# connections (ODB-0383): R25's route stage left a repair_clock_nets buffer without supply pins.
+# The supplies are joined only after the last clock buffer is in, since later connections skip kept
+# cells (ODB-0383) and would leave a buffer of this stage without supply pins.
 global_connect
 
 # CONSTRAINTS AFTER THE TREE

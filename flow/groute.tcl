@@ -31,8 +31,7 @@ report_stage 4_groute
 # Electrical repair only. Timing is left to the clock tree stage and the ECO on the routed database:
 # with the route kept up to date, setup repair against 581 endpoints and hold repair against 2,081
 # each made no progress in 15 minutes here.
-# The margins allow for routed wires longer than their estimate: R25's sign-off counted 1,293 pins over the slew
-# limit at SS (1,005 of them within 20% of it) and 6 over the capacitance limit (at most 20% over).
+# The margins of 20% allow for routed wires that are longer than their global-route estimate.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
