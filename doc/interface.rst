@@ -289,7 +289,7 @@ slot, and after the last beat a header descriptor is posted to the core's ring. 
 whenever no core is eligible, whenever dispatch is disabled or configuration-valid is clear, and for one cycle after a
 header whose last beat went to banks 0 to 3. Inside a header it depends only on buffer room, so a header that has
 been dispatched always completes. A ``SLOT_RELEASE`` store taken at edge n frees its slot for dispatch, so that
-``hdr_tready`` can rise at a header boundary from edge n+3.
+``hdr_tready`` can be high at a header boundary from edge n+3, where the header source samples it.
 
 AXI4 read master
 ----------------
@@ -324,8 +324,7 @@ AHB-Lite configuration port
 
 A subordinate on ``hclk``. Only word transfers (``ahb_hsize`` = 2) to mapped addresses are supported. Any other
 transfer gets a two-cycle ``ERROR`` response and changes nothing. ``ahb_hreadyout`` is low only for the first cycle of
-an ``ERROR`` response, from ``hresetn`` falling in a data phase until the next ``hclk`` edge, and while the
-fabric-domain logic is still coming out of reset. In the last case an access whose address phase falls while the
+an ``ERROR`` response and while the fabric-domain logic is still coming out of reset. In the last case an access whose address phase falls while the
 internal reset is still asserted has its data phase extended until that reset ends, and is then performed.
 
 .. list-table:: Register map (byte addresses)
