@@ -434,8 +434,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ports during the reset
      - ``core_req_ready``, ``hdr_tready``, ``axi_rready``, ``axi_arvalid`` and ``core_rsp_valid`` are low from the
        first ``clk`` edge after ``rst_n`` falls until two ``clk`` edges after it rises.
-     - No address phase is captured while ``hresetn`` is low, and ``ahb_hreadyout`` is high from the first ``hclk``
-       edge after ``hresetn`` falls.
+     - While ``hresetn`` is low, no address phase is captured and ``ahb_hreadyout`` is high.
    * - first access after the reset
      - A request, beat or header offered in the first cycle after ``rst_n`` rises waits with its ready low, and is
        taken once the synchronized reset ends.
@@ -444,7 +443,8 @@ No port accepts a transfer while the logic behind it is in reset.
        phase is extended with ``ahb_hreadyout`` low until the synchronized reset ends, and the access is then
        performed.
 
-The direct ``hresetn`` path to the address-phase registers is timed as an ordinary ``hclk`` input.
+The direct ``hresetn`` paths are timed as ordinary ``hclk`` paths, from an input to the address-phase registers and
+from an input to ``ahb_hreadyout``, which ``hresetn`` takes high at once.
 
 Clocks, modes and clock gating
 ------------------------------
@@ -516,7 +516,7 @@ with flops at the area of their scan twins, and the macros over the core area. T
 not count as used area. The floorplan script repeats this sum on every build and widens the core to the bank row when
 the row is the wider.
 
-.. list-table:: Area as built (R26 floorplan, RTL of ae06440)
+.. list-table:: Area as built (R27 floorplan, RTL of 6c436e8)
    :header-rows: 1
 
    * - item
@@ -528,22 +528,21 @@ the row is the wider.
    * - tracker, 8.36 x 28.00 um
      - 234 um2
    * - standard cells after synthesis, flops at scan size
-     - 8,414 um2
-   * - core at 55%, (8,414 + 6,414) / 0.55
-     - 26,959 um2, 207.738 x 129.870 um
+     - 8,425 um2
+   * - core at 55%, (8,425 + 6,414) / 0.55
+     - 26,980 um2, 207.792 x 129.870 um
    * - core margins
      - 2.052 um (38 sites) east and west, 2.16 um (8 rows) north and south
    * - die
-     - 211.842 x 134.190 um, 28,427 um2
+     - 211.896 x 134.190 um, 28,434 um2
 
 The bank row needs 202.48 um at the narrowest channels: eight banks (133.76 um), two ring macros (16.72 um), four
 bank-pair channels of 9 um and two ring channels of 8 um. The core is 5.3 um wider, and the spare width widens the six
-channels alike, to 9.88 um between bank pairs and 8.88 um beside the ring macros. The row stands 42 um high at
+channels alike, to 9.89 um between bank pairs and 8.89 um beside the ring macros. The row stands 42 um high at
 y = 47.52 um, snapped to the 2.16 um grid of the macro pins. The 87.9 um of height outside it is split 0.49 to the
 north, which in R15 took fewer hold cells and a shorter global route than the 0.47 of equal cell density at R10's
 cell areas. After the snap the north band is 42.51 um and the south band 45.36 um high. The specification's outline
-holds the die to at most 28,600 um2. At 54% the second control-word register of ae06440 took the die to 28,969 um2
-(R25), so the core is sized at 55%.
+holds the die to at most 28,600 um2.
 
 The die is cut into three bands and an east strip, from north to south:
 

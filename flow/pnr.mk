@@ -12,8 +12,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC PNR_LIBS
 export KOCHIA_MODE := flow
 
 # FLOORPLAN SETTINGS
-# The core is sized for the cell area at scan size: 0.55 gives a die of 211.842 x 134.190 um (28,427 um2
-# by the floorplan script's sum), within the specification's limit of 28,600
+# The core is sized for the cell area at scan size, within the specification's die limit of 28,600 um2
 export CORE_UTILIZATION := 0.55
 export CORE_ASPECT_RATIO := 1.6
 export MACRO_HALO := 2.0
