@@ -188,8 +188,8 @@ Every minimum delay is 0. In ``shift`` mode every port is held to 40% of its 10 
 ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF. ``rst_n`` has no hold check and is bounded at one ``clk`` period to
 every pin it reaches. ``hresetn`` has no hold check and a bound of one ``hclk`` period only to the set and reset
 pins of its synchronizer. Its other paths are timed as ordinary ``hclk`` inputs with the budget above, for setup and
-for hold: to the AHB address-phase registers, which it resets synchronously, and in ``shift`` mode through the test
-bypass to every ``hclk`` flop.
+for hold: to the AHB address-phase registers, which it resets synchronously, to ``ahb_hreadyout``, which it takes
+high, and in ``shift`` mode through the test bypass to every ``hclk`` flop.
 
 The Liberty views are not written from the budgets. They hold the block's own port timing, measured by
 ``write_timing_model`` on the final layout with its SPEF:

@@ -691,7 +691,7 @@ The RTL is frozen at commit 5d539aa, whose last change registered the bank wake 
 clock tree (run R04). From then on an RTL change needs a reason from a report, a review finding or a failing test,
 and the commit names it.
 
-Two changes have been made since the freeze. In the first, the port-facing clock gates missed their enable setup after
+Three changes have been made since the freeze. In the first, the port-facing clock gates missed their enable setup after
 the clock tree, by up to 88 ps in run R05 and 110 ps in run R10, because each enable was built in three cells after the
 port while the gate's clock pin sits about 155 ps ahead of the registers. Each core port now keeps a registered copy of
 ``core_req_ready`` for each skid entry (``entry_ready``, high for the entry that the next request fills), and the header
@@ -701,6 +701,10 @@ which the k-induction proofs of ``make formal`` show, and no port changes its be
 
 The second, after the failing testbench run ``control_loads``, gives each core port a second control-word register
 (64 gated flops), so that control-page loads issue in every cycle as the load pipeline describes.
+
+The third, after the ``reset_fabric`` run's checks of ``hresetn`` falling in a data phase failed, lets the reset-exit
+wait of the AHB data phase act only while ``hresetn`` is high. ``ahb_hreadyout`` is then high from the moment
+``hresetn`` falls, as the AMBA AHB-Lite specification requires of a subordinate in reset.
 
 Protocol models
 ---------------
@@ -762,7 +766,9 @@ runs:
        cycle after it
    * - ``reset_fabric``
      - ``hresetn`` alone in mid-traffic with pulls queued and outstanding, during a snapshot and after a completed BIST,
-       with an AHB access in the first cycle after it
+       with an AHB access in the first cycle after it, and ``hresetn`` falling at four points of an ``hclk`` cycle in
+       the data phase of an OKAY read, an OKAY write and each cycle of an ERROR response, with ``ahb_hreadyout`` high
+       at every ``hclk`` edge in reset
    * - ``bist``
      - BIST requested in mid-header and while cores poll, its result and the empty state after it; a second run
        injects a stuck bit in the models of the tracker and of the first event ring and expects both fail flags

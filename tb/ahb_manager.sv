@@ -25,6 +25,8 @@ module ahb_manager
   bit           error_first;
   int           data_wait;
   int           reset_edges;
+  realtime      reset_fall_time;
+  event         data_opened;
 
   initial begin
     hresetn = 1'b1;
@@ -38,6 +40,7 @@ module ahb_manager
     error_first = 1'b0;
     data_wait = 0;
     reset_edges = 0;
+    reset_fall_time = 0;
   end
 
   task automatic start_address();
@@ -57,6 +60,35 @@ module ahb_manager
       hwdata <= current.data;
   endtask
 
+  function automatic string bus_state();
+    string kind;
+    if (current.write)
+      kind = "write";
+    else
+      kind = "read";
+    case (phase)
+      PHASE_ADDRESS: return $sformatf("in the address phase of a %s of %h", kind, current.address);
+      PHASE_DATA: return $sformatf("in data-phase cycle %0d of a %s of %h size %0d", data_wait + 1, kind,
+                                   current.address, current.size);
+      default: return "with the bus idle";
+    endcase
+  endfunction
+
+  // RESET INSIDE A DATA PHASE
+  // hresetn falls at a set delay into one cycle of the named access's data phase, asynchronously to hclk
+  always begin
+    @(data_opened);
+    repeat (hreset_data_cycle - 1)
+      @(posedge hclk);
+    #(hreset_delay_ns * 1ns);
+    hreset_request = 1'b1;
+    hresetn = 1'b0;
+    hreset_access = 0;
+  end
+
+  always @(negedge hresetn)
+    reset_fall_time = $realtime;
+
   // Reset is asserted at a falling edge, away from the rising edge that samples it
   always @(hclk) begin
     if (!hclk) begin
@@ -64,11 +96,13 @@ module ahb_manager
         hresetn = 1'b0;
     end else if (!hresetn) begin
       reset_edges++;
-      if (reset_edges > 1 && !hreadyout)
-        fail("ahb_hreadyout low while hresetn is low");
+      check(hreadyout, $sformatf("ahb_hreadyout low at hclk edge %0d after hresetn fell (%0.3f ns after it), %s",
+                                 reset_edges, ($realtime - reset_fall_time) / 1ns, bus_state()));
       if (phase != PHASE_IDLE) begin
         ahb_results[current.id].aborted = 1'b1;
         ahb_results[current.id].error = 1'b0;
+        if (phase == PHASE_DATA)
+          ahb_results[current.id].wait_cycles = data_wait;
         ahb_results[current.id].done = 1'b1;
       end
       phase = PHASE_IDLE;
@@ -90,6 +124,8 @@ module ahb_manager
             error_first = 1'b0;
             data_wait = 0;
             end_address();
+            if (current.id == hreset_access)
+              -> data_opened;
           end
         end
         PHASE_DATA: begin

@@ -213,6 +213,9 @@ package kochia_spl_tb_pkg;
   ahb_result_t ahb_results [int unsigned];
   bit hreset_request;
   longint hreset_release_edge;
+  int unsigned hreset_access;  // access whose data phase hresetn falls in, 0 for none
+  int hreset_data_cycle;       // cycle of that data phase, from 1
+  real hreset_delay_ns;        // after the edge that opens the cycle
 
   // CORE SOFTWARE
   typedef enum int {
@@ -271,6 +274,9 @@ package kochia_spl_tb_pkg;
     hold_high = '0;
     bursts_outstanding = 0;
     hreset_release_edge = 0;
+    hreset_access = 0;
+    hreset_data_cycle = 1;
+    hreset_delay_ns = 0.0;
     header_loads = 6;
     header_stores = 2;
     pull_every = 2;

@@ -2113,8 +2113,70 @@ package kochia_spl_tests_pkg;
       queue_headers(32'h0042_0000, 4, 4, 0);
       wait_cycles(200);
       check(headers_accepted == base, "a header was dispatched after hresetn cut a snapshot");
+
+      phase("inside the data phase of an OKAY read, an OKAY write and an ERROR response");
+      reset_in_data_phase();
       configure(8'h7F, 1'b1);
       end_checks();
+    endtask
+
+    // The AMBA AHB specification (section Reset) has every subordinate hold HREADYOUT high while HRESETn is low,
+    // and HRESETn may fall at any time. The manager checks ahb_hreadyout at every hclk edge in reset.
+    static task reset_in_data_phase();
+      ahb_result_t result;
+      bit write [4];
+      logic [11:0] address [4];
+      int data_cycle [4];
+      real delays [4];
+      string name;
+
+      // CASES
+      // STATUS reads with no wait state, the write goes to CORE_ENABLE, and the access to 0x040 is unmapped
+      write = '{1'b0, 1'b1, 1'b0, 1'b0};
+      address = '{REG_STATUS, REG_CORE_ENABLE, 12'h040, 12'h040};
+      data_cycle = '{1, 1, 1, 2};
+
+      // Delays into the 2.5 ns hclk cycle, the last 10 ps before its closing edge
+      delays = '{0.1, 1.2, 2.0, 2.49};
+
+      for (int index = 0; index < 4; index++) begin
+        if (write[index])
+          name = $sformatf("write of %h", address[index]);
+        else
+          name = $sformatf("read of %h", address[index]);
+        name = $sformatf("%s, data-phase cycle %0d", name, data_cycle[index]);
+
+        // The same access without a reset shows the response that the reset cuts
+        ahb_transfer(write[index], address[index], 3'd2, 32'h0000_00A5, 1'b0, result);
+        if (address[index] == 12'h040)
+          check(result.error && result.two_cycle_error && result.wait_cycles == 1,
+                $sformatf("%s: expected a two-cycle ERROR, got error %0d after %0d wait cycles", name, result.error,
+                          result.wait_cycles));
+        else
+          check(!result.error && !result.aborted && result.wait_cycles == 0,
+                $sformatf("%s: expected OKAY with no wait state, got error %0d after %0d wait cycles", name,
+                          result.error, result.wait_cycles));
+
+        foreach (delays[step]) begin
+          // hresetn falls in the data phase of the next access
+          hreset_access = next_id;
+          hreset_data_cycle = data_cycle[index];
+          hreset_delay_ns = delays[step];
+          ahb_transfer(write[index], address[index], 3'd2, 32'h0000_00A5, 1'b0, result);
+          check(result.aborted && result.address_edge != 0 && result.wait_cycles == data_cycle[index] - 1,
+                $sformatf("%s, hresetn %0.3f ns into the cycle: the access was not cut in that cycle", name,
+                          delays[step]));
+          hreset_access = 0;
+          wait_hclk(3);
+          fabric_reset_release();
+
+          // The next access completes and the registers hold their reset values
+          ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+          ahb_expect(REG_CORE_ENABLE, 32'hFF, 32'h00);
+          ahb_write(REG_CORE_ENABLE, 32'h3C);
+          ahb_expect(REG_CORE_ENABLE, 32'hFF, 32'h3C);
+        end
+      end
     endtask
 
     // BIST

@@ -116,8 +116,6 @@ Open:
 - Mutant 95 (the status sink's acknowledge inverted) survives. It only delays the status capture by one `hclk`
   edge, the same as a legal three-edge crossing, so no test that follows the specification can kill it.
 - The power ratios are held at TT. At SS and 100 C the ratios are 21.1% and 41.6% (R24, reported only).
-- `ahb_hreadyout` is low from `hresetn` falling in a data phase until the next `hclk` edge, where AHB-Lite asks a
-  subordinate to hold it high during reset. The documents state this behaviour; the RTL is unchanged.
 - BIST on the netlist is zero-delay: Icarus cannot compile the bench and Verilator applies no SDF.
 - The ring fault of the BIST fault run finds its memory by the instance name `g_memory[0]`, so a renamed instance
   would make that run fail.
