@@ -421,6 +421,36 @@ shows that rerouting even a few nets raises markers that the route stage's last 
 is not known, since the router writes its marker report only at the end of a pass, and no session reached it. A
 probe run to the end of its first pass, with the memory for it beside the next run, is the next step.
 
+A third scratch session ran that probe on the stage's placed database (``4_eco_cells_placed.odb``, written after
+legalization in the second session). It chose the nets to route again as the stage does, from a snapshot of
+``4_eco.odb``, but kept as routed the 1,729 clock nets that only neighbouring flops would have added. That left
+1,202 changed cells, 2,625 changed nets and 11,137 neighbour nets, whose wires were removed. The router ran to the
+end of its first pass on 12 threads (49 minutes, 36 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point of the first pass
+     - violations
+   * - 10% and 20%
+     - 0
+   * - 30% to 50%
+     - 1,213,734
+   * - 60% and 70%
+     - 1,976,001
+   * - 80% and 90%
+     - 2,752,596
+   * - 100%
+     - 3,252,556
+
+So the clock nets are not the cause either. At the end of the pass the router reported ``checkConnectivity
+break`` on 8,186 nets (11,129 ``pin not visited`` lines), and the session ended there without its marker report.
+None of the 8,186 nets has a changed pin list or a pin on a changed cell (a comparison of the two databases'
+instance and net dumps), so every broken net is one whose wires were removed only for a neighbour, or one that was
+not touched. The incremental global route printed no message at its end in this session or in the 20-net probe,
+so whether it gave those nets new guides is not known. The next step is to compare the guides of a few broken nets
+with their pins before the router starts, and to try the stage with the neighbour nets kept as routed.
+
 Not run
 -------
 
