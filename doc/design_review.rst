@@ -297,10 +297,10 @@ for the causes of the open sign-off items. Each finding below names the run that
      - Utilization counts cells and macros over the core. The die was 211.9 x 134.2 um (28,435 um2) against the
        specification's 28,600 um2, and the bank row of 202.48 um fits the 207.8 um core with 0.8 um more in each
        channel. The second control-word register (ae06440) took the die to 28,969 um2 at 54% (R25), so the core is
-       now sized at 55%: 211.842 x 134.190 um, 28,427 um2.
-     - R11 floorplan, R24 and R25 ``signoff`` goals, R26 floorplan
-     - open: sign-off's goals check passed on R24 (28,434 um2) and fails on R25 (28,969 um2); R26's floorplan at
-       55% gives 28,427 um2 and is not yet signed off
+       now sized at 55%: 211.896 x 134.190 um, 28,434 um2 with the RTL of 6c436e8.
+     - R11 floorplan, R24 and R25 ``signoff`` goals, R27 floorplan
+     - open: sign-off's goals check passed on R24 (28,434 um2) and fails on R25 (28,969 um2); R27's floorplan at
+       55% gives 28,434 um2 and is not yet signed off
    * - C-2
      - Clock skew was 353 ps in R10 (register arrivals 402 to 561 ps at SS on the final parasitics), 820 of 3,081
        port registers sat more than 55.6 ps from the mean arrival, clock slew reached 181 ps, and hold repair added

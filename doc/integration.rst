@@ -2,7 +2,7 @@ Kochia-SPL integration notes
 ============================
 
 Kochia-SPL is one hard block, ``kochia_spl``, placed once in each cluster of eight RV32 cores. The flow sizes it at
-211.842 x 134.190 um in ASAP7 (R26 floorplan). The last sign-off run, R25, is 213.732 x 135.540 um, over the
+211.896 x 134.190 um in ASAP7 (R27 floorplan). The last sign-off run, R25, is 213.732 x 135.540 um, over the
 specification's outline, since its core was still sized at 54% after the second control-word register. The block
 runs on two asynchronous clocks (``clk`` at 900 MHz and ``hclk`` at 400 MHz), has one supply pair on M9 and keeps its
 signals on M1 to M7. It is not signed off yet. The open items at the end are from R25 and the supply figures from
@@ -388,8 +388,8 @@ The eleven macros are the kit's ``fakeram_256x64`` (eight banks), ``fakeregfile_
 Open items
 ----------
 
-The block is not signed off. These items are open after R25, the sign-off run on a clean build of the current RTL.
-The figures will change with the next full run.
+The block is not signed off. These items are open after R25, the last sign-off run, on the RTL of ae06440 (before
+the AHB reset fix of 6c436e8). The figures will change with the next full run.
 
 .. list-table::
    :header-rows: 1

@@ -255,3 +255,12 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 0
      - 324 (router, pass 8)
      - 16,456 (tree stage)
+   * - `R27 <r27_hreadyout_reset.rst>`_
+     - e895742 (RTL of 6c436e8), clean build folder
+     - synthesis to global route; the router running
+     - -13.99 (tree stage); -462.99 on the global route's estimate
+     - -720.73 (tree stage)
+     - -30.90 (FF, tree stage)
+     - 0
+     - 
+     - 16,553 (tree stage)

@@ -125,4 +125,5 @@ from them, so the route stage starts again from ``4_1_groute.odb``.
 Not run
 -------
 
-The router's end, the swap ECO, the final database, GDS, views and sign-off. No sign-off figure comes from R26 yet.
+The router's end, the swap ECO, the final database, GDS, views and sign-off. No sign-off figure comes from R26. R26
+is not resumed: R27 lays out the same flow with the AHB reset fix of 6c436e8 from a clean build folder.

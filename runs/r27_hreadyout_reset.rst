@@ -1,0 +1,85 @@
+R27 The AHB reset fix, laid out from a clean build folder
+=========================================================
+
+R27 runs ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=8`` at commit e895742 in an empty build folder. It
+lays out the RTL of 6c436e8 with the flow of c293bd9, whose only later changes are comments. R26, the run of
+that flow on the RTL before 6c436e8, was stopped by the end of a working session in its router and is not resumed.
+
+The RTL change is one gate. ``config_regs`` held a data phase with ``ahb_hreadyout`` low whenever the synchronized
+reset was high, and that reset rises as soon as ``hresetn`` falls, while the data-phase registers clear only at the
+next ``hclk`` edge. The wait now also needs ``hresetn`` high, so it acts only at reset exit, and the path from
+``hresetn`` to ``ahb_hreadyout`` is an ordinary ``hclk`` input-to-output path (1,000 ps input and 1,100 ps output
+budget in a 2,500 ps period). The ``reset_fabric`` run now drops ``hresetn`` at four points of the data phase of an
+OKAY read, an OKAY write and each cycle of an ``ERROR`` response. It fails with 16 errors on the RTL before
+6c436e8, one for each case and point, all at the first ``hclk`` edge in reset, and passes on 6c436e8.
+
+Synthesis and floorplan
+-----------------------
+
+From the run's log::
+
+    synth cells 52816
+    synth logic_cells 47265
+    synth cell_area_um2 7603.1
+    standard cells (flops as scan flops)     8425.0 um2
+    core at 55% utilization                26979.6 um2
+    core 207.792 x 129.870 um, die 211.896 x 134.190 um, aspect 1.60
+
+The die is 28,434 um2 by this sum, against the specification's 28,600 um2 (R25: 28,969 um2 at 54%).
+
+Stages
+------
+
+Times are wall-clock on this host, with an ECO probe on R25's database beside placement and the tree stage, and a
+CI run beside the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R27
+     - R26
+   * - synthesis, floorplan, grid, pins, scan swap
+     - 2 minutes
+     - 2 minutes
+   * - global placement, stitching
+     - 11 minutes
+     - 11 minutes
+   * - repair, legal placement, trial global route
+     - 25 minutes; setup -26.19 ps, hold +0.68 ps, 15,768 um2 (58%); trial route 1,154,080 um with 4 overflow after
+       30 extra iterations
+     - 26 minutes; setup -5.09 ps, hold +1.81 ps, 15,691 um2 (58%); no overflow after 30
+   * - tree stage
+     - 39 minutes; setup -13.99 ps (-720.73 ps in all), hold -30.90 ps, 2,218 hold cells, 16,553 um2 (61%)
+     - 33 minutes; setup -5.76 ps (-84.71 ps in all), hold -32.43 ps, 2,083 hold cells, 16,456 um2 (61%)
+   * - register clock arrivals (``pnr-clock-image`` recipe)
+     - 473.3 to 544.1 ps (70.8 ps), mean 503.8 ps, 11,031 registers
+     - 492.7 to 571.3 ps (78.6 ps), mean 525.4 ps
+   * - global route
+     - 14 minutes; no overflow after 16 extra iterations, 1,117,503 um, 44.17% (M2 58.7%, M3 54.6%, M4 54.1%)
+     - 15 minutes; no overflow after 13, 1,109,644 um, 43.84%
+   * - global route: setup and hold on the estimate, before its electrical repair
+     - -462.99 ps (-138,205 ps in all), -53.92 ps
+     - -372.13 ps (-414,014 ps in all), -74.57 ps
+   * - electrical repair after global route
+     - 554 slew and 22 capacitance misses at the 20% margins; 250 cells resized, 828 buffers
+     - 852 slew and 33 capacitance misses; 477 resized, 1,363 buffers
+
+The tree stage's worst setup path is the ``rst_n``
+bound into its synchronizer (-2.05 ps on the ``RESETN`` pin, through an input ``BUFx2`` that drives 27.7 fF with
+175 ps of slew), the same path as R25's recovery miss at sign-off.
+
+.. image:: images/r27_groute_congestion.png
+   :width: 480
+   :alt: R27 global-route congestion: the north band over the middle banks is the hottest region, then the south band and the channels of banks 3 to 6
+
+.. image:: images/r27_cts_clock.png
+   :width: 480
+   :alt: R27 clock tree at the tree stage: tree wires and register clock arrivals at SS, 473 to 544 ps
+
+The hot spot is again the north band over banks 1 to 5, where the core ports meet the read crossbar.
+
+Router
+------
+
+The router started at 17:45 with 12 threads.

@@ -39,13 +39,14 @@ figures, so their three pending rows are gone. Failed or open:
 - clocks: clock slew up to 363.3 ps at TT against 60 ps (92 pins), and port skew 68.1 ps against 55.6 ps at SS
   (372 of 3,101 port registers).
 
-The flow of c293bd9 takes up the new failures for the next run, R26: the core at 55% (die 211.8 x 134.2 um,
-28,427 um2 by the floorplan script), the supplies joined after the last clock buffer, and 20% slew and capacitance
-margins in the electrical repair after global route. The final stage now stops on any supply pin off its net, and
-it stops so on R25's database. R26 ran from a clean build folder at c293bd9 through global route (tree stage setup
--5.76 ps and hold -32.43 ps; no overflow after 13 extra iterations) and eight router passes (324 violations left),
-and was stopped with the working session (R26 record). No figure in this README comes from R26 except the
-floorplan's.
+The flow of c293bd9 takes up the new failures: the core at 55%, the supplies joined after the last clock buffer,
+and 20% slew and capacitance margins in the electrical repair after global route. The final stage stops on any
+supply pin off its net, and it stops so on R25's database. R27 lays out that flow with the RTL of 6c436e8, in which
+`ahb_hreadyout` is high while `hresetn` is low, from a clean build folder at e895742: the die is 211.9 x 134.2 um,
+28,434 um2 by the floorplan script; the tree stage ended at setup -13.99 ps and hold -30.90 ps, and global route
+without overflow after 16 extra iterations (R27 record). The router, the final stages and sign-off of R27 are
+running. R26, the same flow on the RTL before 6c436e8, was stopped in its router and is not resumed. No figure in
+this README comes from R27 except those named so.
 
 The project's own checks on R25's final netlist pass: four-state reset, Vt mix (16.6% SLVT), clock gating (98.2%),
 SRAM idle enables (0%), the idle and quarter power ratios (13.9% and 37.0% of full load at TT, estimates), scan
@@ -53,9 +54,9 @@ shift (12 of 12 chains, 11,274 flops) and utilization with skew (60.0%; clk skew
 SS on the extracted wires). BIST on the final netlist passes with a fault seen in every macro (zero-delay), and
 `make views-check` passes on R25's views.
 
-The RTL is that of ae06440, the frozen RTL of 5d539aa with the two changes after the freeze that its specification
-note records. `make ci` passed on a clean clone of 3f92e34 (5 passed, 0 failed). This README's R25 figures come
-from the build at ae06440 and the sign-off run at 600c2b9. Figures that rest on the SRAM models are estimates.
+The RTL is that of 6c436e8, the frozen RTL of 5d539aa with the three changes after the freeze that its
+specification note records; R25 carries the first two. `make ci` passed on a clean clone of d463aa1 (5 passed, 0
+failed). This README's R25 figures come from the build at ae06440 and the sign-off run at 600c2b9. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,7 +71,7 @@ from the build at ae06440 and the sign-off run at 600c2b9. Figures that rest on 
 | quarter-load standard-cell power | at most 40% of full load, at TT | 37.0% at TT (estimate); R24: 41.6% at SS, reported only | R25 final layout, `make power`; R24 `make power-table` |
 | SRAM enables in idle | at most 2% of cycles for each macro | 0% of the idle window | R25 final netlist, `make sram-idle` |
 | static IR drop | at most 2.4% at the workload's power (3% at 1.25 times) | R25: not measured, the run stops on a buffer without supplies; R24: VDD 2.49% (estimate, SRAM power by model), VSS passes, VDD 3.09% at 1.25 times full load at SS | R25 `signoff` ir; R24 `signoff --only ir` and `make power-table` |
-| outline | at most 28,600 um2, 1.6:1 at about 54% of cells and macros over the core | 213.7 x 135.5 um, 28,969 um2, 1.58:1 at 54%; the flow now sizes 211.8 x 134.2 um, 28,427 um2 at 55% | R25 `signoff` goals; R26 floorplan at c293bd9 |
+| outline | at most 28,600 um2, 1.6:1 at about 54% of cells and macros over the core | 213.7 x 135.5 um, 28,969 um2, 1.58:1 at 54%; the flow now sizes 211.9 x 134.2 um, 28,434 um2 at 55% | R25 `signoff` goals; R27 floorplan at e895742 |
 | slew and capacitance | within the limits of the Liberty views and the SDC | 1,293 pins over 0.32 ns at SS (up to 0.506 ns), 166 at TT, 178 at FF; 6 or 7 over capacitance | R25 `signoff` electrical |
 | clock skew and insertion | measured | clk 322 ps, insertion 399 to 599 ps; hclk 185 ps, 149 to 199 ps (SS, extracted wires); clock slew 363.3 ps at TT against 60 ps, port skew 68.1 ps against 55.6 ps | R25 final layout, `make utilization-skew`; R25 `signoff` clocks |
 | routing overflow | none | none after 14 extra iterations (41.8%, 1,081,995 um) | R25 global route |
@@ -81,8 +82,9 @@ from the build at ae06440 and the sign-off run at 600c2b9. Figures that rest on 
 | coverage | 90% of lines and branches | 99.8% and 99.4% | R25 `signoff` coverage |
 
 Closed: the specification, interface, integration notes and review tables; the protocol models (`make model`); the full
-RTL with STORE_DEPTH 6 and its two changes after the freeze (the port-facing gate enables, proved equal by `make
-formal`, and the second control-word register, with control-page loads one a cycle at n+4); the testbench with all
+RTL with STORE_DEPTH 6 and its three changes after the freeze (the port-facing gate enables, proved equal by `make
+formal`, the second control-word register, with control-page loads one a cycle at n+4, and `ahb_hreadyout` high
+while `hresetn` is low, checked at every `hclk` edge of the reset by `reset_fabric`); the testbench with all
 twelve runs passing, mutants and coverage, all in CI; mutant survivors 5 and 24 proved to change no port (`make
 formal`); the `hresetn` exceptions narrowed to its synchronizer (its address-phase path meets setup and hold on R25's
 routed, extracted database in both modes, and no `hresetn` path is among sign-off's misses); placement, clock tree,
@@ -93,8 +95,8 @@ BIST scripts (`make power-table`, `make bist-netlist`); the clock tree picture (
 Open:
 
 - The outline. R25's die is 28,969 um2 against 28,600. The flow of c293bd9 sizes the core at 55%, which gives
-  28,427 um2, and joins the supplies of the last clock buffers (the grid and ir failures). R26, the run at that flow,
-  reached its eighth router pass and has not been signed off.
+  28,434 um2 in R27, and joins the supplies of the last clock buffers (the grid and ir failures). R27 has not yet
+  been signed off.
 - Setup -219.44 ps at SS on R25's final layout, through routed slew into the SRAM write enables and the entry ready
   registers. About 1,100 ps of these paths is logic (R23 and R25 records). The flow of c293bd9 keeps 20% slew and
   capacitance margins in the electrical repair after global route, against R25's 1,293 routed slew misses, and that
@@ -107,7 +109,9 @@ Open:
   R09 and R24, so the chain runs with the stage off (`ECO_CELLS=0`).
   A probe that removed the wires of only 20 nets and changed no cell counted 571 at that point, on the
   database before the swaps as after them, and joining the new cells' supplies before the router changed nothing.
-  Where the markers lie is not yet known (R25 record).
+  Kept as routed, the neighbouring flops' clock nets changed nothing either: the first pass ended at 3,252,556
+  violations with connectivity breaks on 8,186 nets whose pins the ECO did not change (R25 record). Whether the
+  incremental global route gives the nets of neighbouring cells new guides is the next question.
 - The router's time: 3 hours 24 minutes in R25 against the goal of about two.
 - Static IR drop on VDD: 2.49% against 2.4% in R24 (estimate), worst in the cell row just north of the bank row; R25
   has no figure.
@@ -150,4 +154,4 @@ when changing it; the same holds for `ECO_CELLS` and `build/pnr/4_eco_cells.odb`
 Two ECO scripts on a routed database stay in the tree outside the default chain and CI. `flow/eco_cells.tcl` (with
 `flow/eco_cells.sh`) runs only with `ECO_CELLS=1` and last ran at 600c2b9 on R25's database, as a trial whose router
 was stopped at 30% of its first pass (R25 record). `flow/eco_reroute.tcl` is in no make rule and last ran at 5aaa898
-on R10's database (R11). R25's layout needs neither: it is a new run of the whole flow, not an ECO.
+on R10's database (R11). R27's layout needs neither: it is a new run of the whole flow, not an ECO.
