@@ -110,8 +110,8 @@ Open:
   A probe that removed the wires of only 20 nets and changed no cell counted 571 at that point, on the
   database before the swaps as after them, and joining the new cells' supplies before the router changed nothing.
   Kept as routed, the neighbouring flops' clock nets changed nothing either: the first pass ended at 3,252,556
-  violations with connectivity breaks on 8,186 nets whose pins the ECO did not change (R25 record). Whether the
-  incremental global route gives the nets of neighbouring cells new guides is the next question.
+  violations with connectivity breaks on 8,186 nets that the ECO left as routed, whose wires and guides cover their
+  pins on the database before the router (R25 record). The cause is not yet known.
 - The router's time: 3 hours 24 minutes in R25 against the goal of about two.
 - Static IR drop on VDD: 2.49% against 2.4% in R24 (estimate), worst in the cell row just north of the bank row; R25
   has no figure.
