@@ -447,7 +447,7 @@ So the clock nets are not the cause either. At the end of the pass the router re
 break`` on 8,186 nets (11,129 ``pin not visited`` lines), and the session ended there without its marker report.
 None of the 8,186 nets has a changed pin list or a pin on a changed cell (a comparison of the two databases'
 instance and net dumps), and none has a cell within the neighbour margin of a changed cell (a check of the cell
-boxes on the placed database). So every broken net was left as routed, and on the placed database each of the six
+boxes on the placed database). So every broken net was left as routed, and on the placed database each of the five
 read by hand (``_00001_``, ``_00006_``, ``_00017_``, ``_00038_``, ``_00056_``) has its wire and guides that cover its
 pins. The router therefore broke routes that the ECO did not touch, which the 20-net probe without cell changes
 never did. Why is not known; the next step is a probe with the new cells placed but only a few nets' wires
