@@ -257,10 +257,10 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 16,456 (tree stage)
    * - `R27 <r27_hreadyout_reset.rst>`_
      - e895742 (RTL of 6c436e8), clean build folder
-     - synthesis to global route; the router running
-     - -13.99 (tree stage); -462.99 on the global route's estimate
-     - -720.73 (tree stage)
-     - -30.90 (FF, tree stage)
+     - synthesis to the router's end (0 violations after 16 passes), then the swap ECO, final stages and sign-off
+     - -13.99 (tree stage); -297.06 routed, before the swaps
+     - -309,840 (routed, before the swaps)
+     - -49.96 (FF, routed)
      - 0
-     - 
+     - 0 (router)
      - 16,553 (tree stage)

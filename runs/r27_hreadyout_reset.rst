@@ -82,4 +82,59 @@ The hot spot is again the north band over banks 1 to 5, where the core ports mee
 Router
 ------
 
-The router started at 17:45 with 12 threads.
+The router started at 17:45 with 12 threads and ended with no violation after 16 passes at 20:39, in 2 hours 54
+minutes (R25: 21 passes, 3 hours 24 minutes). Its counts after each pass, with the time its snapshot was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - R27
+     - R26
+     - R25
+   * - initial
+     - 46,919 (18:12)
+     - 52,344
+     - 48,932
+   * - 1
+     - 14,793 (18:52)
+     - 17,802
+     - 15,462
+   * - 2
+     - 13,309 (19:26)
+     - 16,895
+     - 14,268
+   * - 3
+     - 1,945 (19:48)
+     - 3,843
+     - 2,566
+   * - 4
+     - 813 (19:57)
+     - 2,074
+     - 1,120
+   * - 5
+     - 519 (20:03)
+     - 1,075
+     - 582
+   * - 6
+     - 370 (20:07)
+     - 754
+     - 376
+   * - 7
+     - 274 (20:11)
+     - 535
+     - 312
+   * - 8
+     - 182 (20:15)
+     - 324
+     - 245
+   * - 9 to 16
+     - 141, 42, 15, 12, 6, 4, 4, 0 (20:39)
+     - stopped
+     - 0 after pass 21
+
+The routed wire is 970,411 um. On the routed and extracted database, before the swap ECO, setup is -297.06 ps at SS
+(-309,840 ps in all, 3,867 endpoints) and hold -49.96 ps at FF (R25: -288.55 ps, -359,451 ps in all, and
+-48.02 ps). The worst setup path runs from the pull issue's ``check_command`` register into core 3's credit count
+in the scoreboard, 1,304 ps of data path with 58.6 ps less clock at the capture register than at the launch. The
+``rst_n`` bound into its synchronizer is again among the misses.

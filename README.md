@@ -44,8 +44,9 @@ and 20% slew and capacitance margins in the electrical repair after global route
 supply pin off its net, and it stops so on R25's database. R27 lays out that flow with the RTL of 6c436e8, in which
 `ahb_hreadyout` is high while `hresetn` is low, from a clean build folder at e895742: the die is 211.9 x 134.2 um,
 28,434 um2 by the floorplan script; the tree stage ended at setup -13.99 ps and hold -30.90 ps, and global route
-without overflow after 16 extra iterations (R27 record). The router, the final stages and sign-off of R27 are
-running. R26, the same flow on the RTL before 6c436e8, was stopped in its router and is not resumed. No figure in
+without overflow after 16 extra iterations, and the router with no violation after 16 passes in 2 hours 54
+minutes (routed setup -297.06 ps and hold -49.96 ps before the swap ECO; R27 record). The final stages and sign-off
+of R27 are running. R26, the same flow on the RTL before 6c436e8, was stopped in its router and is not resumed. No figure in
 this README comes from R27 except those named so.
 
 The project's own checks on R25's final netlist pass: four-state reset, Vt mix (16.6% SLVT), clock gating (98.2%),
