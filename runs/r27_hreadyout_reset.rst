@@ -138,3 +138,14 @@ The routed wire is 970,411 um. On the routed and extracted database, before the 
 -48.02 ps). The worst setup path runs from the pull issue's ``check_command`` register into core 3's credit count
 in the scoreboard, 1,304 ps of data path with 58.6 ps less clock at the capture register than at the launch. The
 ``rst_n`` bound into its synchronizer is again among the misses.
+
+Swap ECO and final database
+---------------------------
+
+The swap ECO changed 2,697 cells to another threshold (R25: 3,061) and left the wires of all 65,541 signal nets as
+routed. Setup on the extracted wires went from -297.06 ps to -236.43 ps at SS (-34,569 ps in all), and hold is
+-52.38 ps at FF. The final stage's supply-pin check passed, and the final database holds 16,718 um2 of cells (62%).
+
+.. image:: images/r27_final.png
+   :width: 480
+   :alt: Final layout of run R27 with a legend of units: core ports north, the bank row in the middle, bank controls south of it, header ingress and payload engine along the south edge
