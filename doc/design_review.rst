@@ -298,9 +298,8 @@ for the causes of the open sign-off items. Each finding below names the run that
        specification's 28,600 um2, and the bank row of 202.48 um fits the 207.8 um core with 0.8 um more in each
        channel. The second control-word register (ae06440) took the die to 28,969 um2 at 54% (R25), so the core is
        now sized at 55%: 211.896 x 134.190 um, 28,434 um2 with the RTL of 6c436e8.
-     - R11 floorplan, R24 and R25 ``signoff`` goals, R27 floorplan
-     - open: sign-off's goals check passed on R24 (28,434 um2) and fails on R25 (28,969 um2); R27's floorplan at
-       55% gives 28,434 um2 and is not yet signed off
+     - R11 floorplan, R24, R25 and R27 ``signoff`` goals
+     - closed: sign-off's goals check passes on R27 (28,434 um2), as on R24; R25 (28,969 um2) failed it
    * - C-2
      - Clock skew was 353 ps in R10 (register arrivals 402 to 561 ps at SS on the final parasitics), 820 of 3,081
        port registers sat more than 55.6 ps from the mean arrival, clock slew reached 181 ps, and hold repair added
@@ -321,7 +320,8 @@ for the causes of the open sign-off items. Each finding below names the run that
        (R17), 2,043 (R19) and 1,979 (R20); routed with the tree kept (R24): clk skew 352 ps at SS over all
        sinks, the port-skew items of sign-off's clocks check pass, clock slew up to 235.3 ps at TT (380 pins over
        60 ps); R25: clk skew 322 ps, port skew 68.1 ps against 55.6 ps at SS (372 of 3,101 port registers), clock
-       slew 363.3 ps at TT (92 pins) on a leaf net of 13 registers over 85 um
+       slew 363.3 ps at TT (92 pins) on a leaf net of 13 registers over 85 um; R27: clk skew 374 ps, port skew
+       42.0 ps (passes), clock slew 350.5 ps at TT (160 pins, worst at the header ingress's core registers)
    * - C-3
      - The router's initial pass left 38,170 violations in R10 with no global-route overflow, 10,518 of them
        end-of-line keep-outs on M2, so pin access and not capacity limits it. Hits gather at the M5 strap via
@@ -344,9 +344,9 @@ for the causes of the open sign-off items. Each finding below names the run that
        global route, repeated R21's counts pass for pass and left 18 after thirteen passes in 4 hours 46 minutes
        (11 metal spacing, 3 shorts, 4 end-of-line), which sign-off counts as 12 at two spots in R24 (2 lvs
        shorts, drc passes on 62 of 308 windows); R25, a clean build of ae06440, ended with no violation after 21
-       passes in 3 hours 24 minutes, and sign-off's routing, lvs and drc pass on it; the router's time stays open;
-       with the wider strap pitch the static drop on VDD is 2.49% against 2.4% in R24 (estimate), worst in the cell
-       row just north of the bank row
+       passes in 3 hours 24 minutes, and R27 after 16 passes in 2 hours 54 minutes, with routing, lvs and drc
+       passing on both; the router's time stays open; with the wider strap pitch the static drop on VDD is 2.49%
+       against 2.4% in R24 and 3.73% in R27 (estimates), worst in the cell row just north of the bank row
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).
@@ -365,7 +365,8 @@ for the causes of the open sign-off items. Each finding below names the run that
      - R11, R14 and R15 slack
      - open; on R24's final layout hold misses by -36.86 ps at FF (305 endpoints, worst on a bank 7 scan path),
        -17.2 ps at SS and -29.6 ps at TT; on R25's by -33.6 ps at FF (367 endpoints), -46.4 ps at SS and -39.1 ps
-       at TT, all on the core port inputs; the ECO with new cells repairs it to -7.13 ps (R24) and -8.33 ps (R25
+       at TT, all on the core port inputs; on R27's by -52.4 ps at FF (149 endpoints, inside the header ingress),
+       -29.0 ps at SS and -30.3 ps at TT (core port inputs); the ECO with new cells repairs it to -7.13 ps (R24) and -8.33 ps (R25
        trial) but its router does not converge, so it is off in the chain
    * - C-6
      - The ECO stage can only swap thresholds, because the ECO that adds cells did not route (1.38 million

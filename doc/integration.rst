@@ -2,11 +2,10 @@ Kochia-SPL integration notes
 ============================
 
 Kochia-SPL is one hard block, ``kochia_spl``, placed once in each cluster of eight RV32 cores. The flow sizes it at
-211.896 x 134.190 um in ASAP7 (R27 floorplan). The last sign-off run, R25, is 213.732 x 135.540 um, over the
-specification's outline, since its core was still sized at 54% after the second control-word register. The block
-runs on two asynchronous clocks (``clk`` at 900 MHz and ``hclk`` at 400 MHz), has one supply pair on M9 and keeps its
-signals on M1 to M7. It is not signed off yet. The open items at the end are from R25 and the supply figures from
-R24, whose IR run is the last that completed; figures elsewhere name their run.
+211.896 x 134.190 um in ASAP7 (R27), within the specification's outline. The block runs on two asynchronous
+clocks (``clk`` at 900 MHz and ``hclk`` at 400 MHz), has one supply pair on M9 and keeps its signals on M1 to M7. It
+is not signed off yet. The open items at the end are from R27, and the power table from R24, the last layout on
+which ``make power-table`` ran; figures elsewhere name their run.
 
 Hand-off views
 --------------
@@ -388,36 +387,32 @@ The eleven macros are the kit's ``fakeram_256x64`` (eight banks), ``fakeregfile_
 Open items
 ----------
 
-The block is not signed off. These items are open after R25, the last sign-off run, on the RTL of ae06440 (before
-the AHB reset fix of 6c436e8). The figures will change with the next full run.
+The block is not signed off. These items are open after R27, the last sign-off run, on the current RTL. The
+figures will change with the next full run.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - R25 figure
+     - R27 figure
      - effect at the cluster
-   * - outline
-     - 213.732 x 135.540 um, 28,969 um2 against 28,600; the flow now gives 211.842 x 134.190 um
-     - the block's footprint changes with the next run
    * - setup
-     - -219.44 ps at SS on 1,405 of 23,563 endpoints (-63.1 ns in all), into the SRAM write enables and the entry
-       ready registers; output setup -129.3 ps on 6 event outputs; recovery -73.5 ps from ``rst_n`` into its
-       synchronizer
-     - internal paths, the event outputs' arcs and the reset input's bound; the block does not run at 900 MHz at SS
+     - -236.44 ps at SS on 952 of 23,563 endpoints (-34.46 ns in all), between the dispatch scoreboard, the pull
+       issue and the header ingress; met at TT and FF; output setup -41.5 ps at SS on 3 event outputs
+     - internal paths and the event outputs' arcs; the block does not run at 900 MHz at SS
    * - hold
-     - -33.6 ps at FF on 367 endpoints, -46.4 ps at SS and -39.1 ps at TT, on the core port inputs
-     - the core ports' input arcs in the views carry the misses
-   * - slew and capacitance
-     - 1,293 pins over 0.32 ns at SS (up to 0.506 ns), 166 at TT, 178 at FF; 6 or 7 pins over the capacitance limit
+     - -52.4 ps at FF on 149 endpoints, inside the header ingress; -29.0 ps at SS and -30.3 ps at TT on the core
+       port inputs
+     - the core ports' input arcs in the views carry the SS and TT misses
+   * - slew
+     - 40 pins over 0.32 ns at SS (up to 0.486 ns), 27 at TT, 33 at FF; capacitance within its limits
      - internal nets, whose delays are in the views' arcs
    * - power grid
-     - one clock buffer with its supply pins on no net, so the IR run stops; R24: VDD 2.49% against 2.4% at full
-       load (estimate), 3.09% at 1.25 times full load; VSS 1.64% and 2.05%
+     - VDD drops 3.73% against 2.4% at full load (estimate), worst north of bank 6; VSS 1.60%
      - the block's VDD grid leaves no share of the 3% to the package and the grids above it
    * - clocks
-     - clk skew 322 ps at SS over all sinks, insertion 399 to 599 ps; clock slew 363.3 ps at TT; port skew 68.1 ps
-       against 55.6 ps
+     - clk skew 374 ps at SS over all sinks, insertion 405 to 599 ps; clock slew 350.5 ps at TT; port skew 42.0 ps
+       meets its 55.6 ps
      - the spread between port registers is in the views' arcs
    * - testbench
      - mutant 95 survives (one ``hclk`` edge of delay, as a legal three-edge crossing). The ring fault of the BIST

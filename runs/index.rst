@@ -257,10 +257,10 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - 16,456 (tree stage)
    * - `R27 <r27_hreadyout_reset.rst>`_
      - e895742 (RTL of 6c436e8), clean build folder
-     - synthesis to the router's end (0 violations after 16 passes), then the swap ECO, final stages and sign-off
-     - -13.99 (tree stage); -297.06 routed, before the swaps
-     - -309,840 (routed, before the swaps)
-     - -49.96 (FF, routed)
+     - sign-off (SIGNOFF FAIL, 23 passed; open ir, slack, clocks, electrical)
+     - -236.44 (sign-off); -297.06 routed, before the swaps
+     - -34,460 (sign-off)
+     - -52.38 (FF, sign-off)
      - 0
-     - 0 (router)
-     - 16,553 (tree stage)
+     - 0 (sign-off routing)
+     - 16,718 (final)

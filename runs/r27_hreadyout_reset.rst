@@ -149,3 +149,93 @@ routed. Setup on the extracted wires went from -297.06 ps to -236.43 ps at SS (-
 .. image:: images/r27_final.png
    :width: 480
    :alt: Final layout of run R27 with a legend of units: core ports north, the bank row in the middle, bank controls south of it, header ingress and payload engine along the south edge
+
+Sign-off
+--------
+
+The sign-off run started at 21:06 on the same folder and took 41 minutes, beside the project's checks on the final
+netlist. Its bench ran the testbench of e895742 (``reset_fabric`` with 10,455 checks), since the checks of
+``hresetn`` in a data phase came in later. From its summary::
+
+    FAIL  grid         7 of 8 items passed
+            fail pending/*: nothing fails under the pending row kochia_spl:grid: remove the row
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 40 pins over; worst wire20818/A 0.4861 ns (at most 0.32)
+    OPEN  slack        34 of 42 items passed
+            fail setup/func/SS: -0.23644 ns (at least 0), u_dispatch_scoreboard.g_core[1].busy_row[2]_reg/QN to
+                 u_header_ingress.hdr_wr_row[4]_reg/D; 952 of 23563 endpoints miss, by 34.46 ns in all
+            fail output_setup/func/SS: -0.041513 ns (at least 0), ... to core_event[1]; 3 of 628 endpoints miss
+            fail hold/func/SS: -0.028957 ns (at least 0), core_req_addr[59] to g_core[4].u_core_port...; 25 miss
+            fail hold/func/TT: -0.030251 ns (at least 0), core_req_valid[0] to g_core[0].u_core_port...; 44 miss
+            fail hold/func/FF: -0.052382 ns (at least 0), u_dispatch_scoreboard.applied_enable[6]_reg/QN to
+                 u_header_ingress.header_core[1]_reg/D; 149 of 23561 endpoints miss, by 1.167 ns in all
+    OPEN  ir           1 of 2 items passed
+            fail drop/VDD: 3.732 % (at most 2.4), 26.1 mV at sram_clock_buffer_5 (155.331, 91.53)
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 350.5 ps (at most 60), u_header_ingress.header_core[2]_reg/CLK; 160 of 11278 pins over
+    FAIL  goals        2 of 3 items passed
+            fail pending/die_area_um2: nothing fails under the pending row kochia_spl:goals:die_area_um2: remove the row
+    SIGNOFF FAIL kochia_spl (not signed off): 23 passed; failed: grid, goals; open: ir, slack, clocks, electrical
+
+Grid and goals pass on their own items: every supply pin is on its net and the die is 28,434 um2. Their pending
+rows are removed, and ``runs/signoff.csv`` is renewed from this run. Recovery from ``rst_n`` meets by 32.0 ps,
+port skew by 13.5 ps (42.0 ps at SS), and capacitance at every corner. Setup meets at TT and FF.
+
+.. list-table:: Against the two layouts before it
+   :header-rows: 1
+
+   * - figure
+     - R24
+     - R25
+     - R27
+   * - die
+     - 28,434 um2
+     - 28,969 um2
+     - 28,434 um2
+   * - setup at SS
+     - -91.73 ps, 398 endpoints, -5.95 ns
+     - -219.44 ps, 1,405, -63.1 ns
+     - -236.44 ps, 952, -34.46 ns
+   * - output setup at SS
+     - -16.6 ps
+     - -129.3 ps
+     - -41.5 ps
+   * - recovery from ``rst_n`` at SS
+     - met
+     - -73.5 ps
+     - +32.0 ps
+   * - hold at SS, TT and FF
+     - -17.2, -29.6, -36.9 ps
+     - -46.4, -39.1, -33.6 ps
+     - -29.0, -30.3, -52.4 ps
+   * - slew pins over at SS, TT and FF
+     - 2,188, 46, 34
+     - 1,293, 166, 178
+     - 40, 27, 33
+   * - clock slew at TT
+     - 235.3 ps
+     - 363.3 ps
+     - 350.5 ps
+   * - port skew at SS
+     - met
+     - 68.1 ps
+     - 42.0 ps (met)
+   * - static IR drop on VDD
+     - 2.49%
+     - not measured
+     - 3.73%
+
+The 20% margins of the electrical repair took the routed slew misses at SS from 1,293 to 40. The worst hold path at
+FF and the worst clock slew share the header ingress's ``header_core`` registers, whose clock leaf is the slowest
+in the tree; that leaf has not been looked at further. The IR drop's worst point lies among the SRAM clock buffers
+north of bank 6, where R24's worst point also lay.
+
+The project's checks on the final netlist all pass: four-state reset, Vt mix (16.3% SLVT), clock gating (98.2%),
+SRAM idle (0%), power (idle 13.4%, quarter 36.5% of full load at TT, estimates), scan shift (12 of 12 chains) and
+utilization with skew (62.0%, clk skew 374 ps, insertion 405 to 599 ps at SS).
+
+Not run
+-------
+
+``make views-check``, ``make bist-netlist`` and ``make power-table`` on R27. The ECO with new cells
+(``ECO_CELLS=0``).
