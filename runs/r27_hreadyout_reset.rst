@@ -237,5 +237,6 @@ utilization with skew (62.0%, clk skew 374 ps, insertion 405 to 599 ps at SS).
 Not run
 -------
 
-``make views-check``, ``make bist-netlist`` and ``make power-table`` on R27. The ECO with new cells
-(``ECO_CELLS=0``).
+``make power-table`` on R27, and the ECO with new cells (``ECO_CELLS=0``). After sign-off, ``make views-check``
+passed on R27's views, and ``make bist-netlist`` on its final netlist (clean run, fault run, and a fault reported
+in all eleven macros, zero-delay).

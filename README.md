@@ -56,8 +56,8 @@ setup, hold at every corner, clock slew and the IR drop on VDD are still worse t
 The project's own checks on R27's final netlist pass: four-state reset, Vt mix (16.3% SLVT), clock gating (98.2%),
 SRAM idle enables (0%), the idle and quarter power ratios (13.4% and 36.5% of full load at TT, estimates), scan
 shift (12 of 12 chains, 11,274 flops) and utilization with skew (62.0%; clk skew 374 ps, insertion 405 to 599 ps at
-SS on the extracted wires). `make views-check` and `make bist-netlist` have not been run on R27's views and netlist;
-they last passed on R25's.
+SS on the extracted wires). `make views-check` passes on R27's views, and `make bist-netlist` on R27's final netlist
+(zero-delay, a fault seen in all eleven macros).
 
 The RTL is that of 6c436e8, the frozen RTL of 5d539aa with the three changes after the freeze that its
 specification note records. `make ci` passed on a clean clone of d463aa1 (5 passed, 0 failed); later commits change
@@ -83,7 +83,7 @@ another run. Figures that rest on the SRAM models are estimates.
 | routing overflow | none | none after 16 extra iterations (44.2%, 1,117,503 um) | R27 global route |
 | detailed-route violations | none | 0 after the router's 16 passes (2 h 54 min); lvs and drc pass | R27 `signoff` routing, lvs and drc; R27 router |
 | scan | every chain shifts | 12 of 12 chains, 11,274 flops | R27 final netlist, `make scan-shift` |
-| BIST on the final netlist | every macro, fault seen | clean run passes, the injected faults reported on all eleven macros (zero-delay) | R25 final netlist, `make bist-netlist` |
+| BIST on the final netlist | every macro, fault seen | clean run passes, the injected faults reported on all eleven macros (zero-delay) | R27 final netlist, `make bist-netlist` |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | R27 `signoff` mutants |
 | coverage | 90% of lines and branches | 99.8% and 99.4% | R27 `signoff` coverage |
 
@@ -95,7 +95,7 @@ twelve runs passing, mutants and coverage, all in CI; mutant survivors 5 and 24 
 formal`); the `hresetn` exceptions narrowed to its synchronizer; the outline (28,434 um2) and the supplies of every
 cell (R27); placement, clock tree, global route without overflow, the router to zero violations with routing, lvs
 and drc passing in sign-off, the swap ECO, GDS and the hand-off views (R27); port skew and capacitance (R27); the
-views' load test (`make views-check`, on R25's views); the power, IR and BIST scripts (`make power-table`, `make
+views' load test (`make views-check`) and BIST on the final netlist (`make bist-netlist`), both on R27; the power, IR and BIST scripts (`make power-table`, `make
 bist-netlist`); the clock tree picture (`make pnr-clock-image`).
 
 Open:
@@ -116,7 +116,7 @@ Open:
   violations with connectivity breaks on 8,186 nets that the ECO left as routed, whose wires and guides cover their
   pins on the database before the router (R25 record). The cause is not yet known.
 - The router's time: 2 hours 54 minutes in R27 against the goal of about two.
-- `make views-check`, `make bist-netlist` and `make power-table` have not been run on R27.
+- `make power-table` has not been run on R27, so the power table of the integration notes is R24's.
 - Mutant 95 (the status sink's acknowledge inverted) survives. It only delays the status capture by one `hclk`
   edge, the same as a legal three-edge crossing, so no test that follows the specification can kill it.
 - The power ratios are held at TT. At SS and 100 C the ratios are 21.1% and 41.6% (R24, reported only).
