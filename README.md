@@ -87,16 +87,16 @@ another run. Figures that rest on the SRAM models are estimates.
 | mutants | 85% of all, 70% in control logic | 28 of 30, 19 of 20 | R27 `signoff` mutants |
 | coverage | 90% of lines and branches | 99.8% and 99.4% | R27 `signoff` coverage |
 
-Closed: the specification, interface, integration notes and review tables; the protocol models (`make model`); the full
-RTL with STORE_DEPTH 6 and its three changes after the freeze (the port-facing gate enables, proved equal by `make
-formal`, the second control-word register, with control-page loads one a cycle at n+4, and `ahb_hreadyout` high
-while `hresetn` is low, checked at every `hclk` edge of the reset by `reset_fabric`); the testbench with all
-twelve runs passing, mutants and coverage, all in CI; mutant survivors 5 and 24 proved to change no port (`make
-formal`); the `hresetn` exceptions narrowed to its synchronizer; the outline (28,434 um2) and the supplies of every
-cell (R27); placement, clock tree, global route without overflow, the router to zero violations with routing, lvs
-and drc passing in sign-off, the swap ECO, GDS and the hand-off views (R27); port skew and capacitance (R27); the
-views' load test (`make views-check`) and BIST on the final netlist (`make bist-netlist`), both on R27; the power, IR and BIST scripts (`make power-table`, `make
-bist-netlist`); the clock tree picture (`make pnr-clock-image`).
+Closed: the specification, interface, integration notes and review tables; the protocol models (`make model`); the
+full RTL with STORE_DEPTH 6 and its three changes after the freeze (the port-facing gate enables, proved equal by
+`make formal`, the second control-word register, with control-page loads one a cycle at n+4, and `ahb_hreadyout` high
+while `hresetn` is low, checked at every `hclk` edge of the reset by `reset_fabric`); the testbench with all twelve
+runs passing, mutants and coverage, all in CI; mutant survivors 5 and 24 proved to change no port (`make formal`); the
+`hresetn` exceptions narrowed to its synchronizer; the outline (28,434 um2) and the supplies of every cell (R27);
+placement, clock tree, global route without overflow, the router to zero violations with routing, lvs and drc passing
+in sign-off, the swap ECO, GDS and the hand-off views (R27); port skew and capacitance (R27); the views' load test
+(`make views-check`) and BIST on the final netlist (`make bist-netlist`), both on R27; the power, IR and BIST scripts
+(`make power-table`, `make bist-netlist`); the clock tree picture (`make pnr-clock-image`).
 
 Open:
 
