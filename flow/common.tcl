@@ -33,6 +33,10 @@ proc read_timing_libraries {} {
 proc read_constraints {} {
   read_sdc $::env(PNR_SDC)
   source $::platform/setRC.tcl
+  # Signal wires before routing, correlated against R27's routed extraction: over 1,928 sampled nets longer than
+  # 20 um of estimate, the extracted wire capacitance was 1.30 times the kit's estimate (0.225 against 0.173 fF/um)
+  # and the resistance 36.3 against 32.3 ohm/um. The repairs before routing then size for the routed load.
+  set_wire_rc -signal -resistance 3.63e-2 -capacitance 2.25e-1
   set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1

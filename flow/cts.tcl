@@ -47,6 +47,16 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# LONG CLOCK WIRES
+# The tree builder cuts a gated clock's sinks into leaves of at most 15 sinks whatever their span, and its own wire
+# repair stops at 151 um: R27's header ingress first-beat leaf ran 309 um routed, to registers from x = 15 to 168 um,
+# with 350 ps of slew at TT. Clock nets longer than 60 um get buffers. On R27's placement this put 56 buffers in 39
+# nets and took that leaf's registers from 157 to 43 ps of estimated slew at SS, 15 ps later; at 40 um it put 144
+# buffers in 82 nets and made them 62 ps later.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+repair_clock_nets -max_wire_length 60
+
 # CLOCK LEAF BALANCING
 # The tree builder balances the sinks below each clock gate, but the gated subtrees and the ungated leaves end
 # up far apart: R14's register arrivals after the tree spread from 427 to 594 ps at SS, and the routed estimate

@@ -46,7 +46,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply pins are horizontal M4 bars across each macro; M5 straps over the macro join them to M6.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+# The core grid's straps stop this far from each macro, half the placement halo. At the full halo they ended 0.5 um
+# above the VDD rail of the first row north of the bank row, so that rail had 8 stacks to M5 where its neighbours
+# have 20 to 24, and took its current along the rail: the worst VDD drop of R24 and R27 lay in that row. At half the
+# halo the straps reach that rail (24 stacks); their new ends lie over the halo, where no cell is placed.
+set strap_halo [expr {$halo / 2.0}]
+define_pdn_grid -name macros -macro -default -voltage_domains CORE \
+  -halo [list $strap_halo $strap_halo $strap_halo $strap_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
