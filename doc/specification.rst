@@ -603,7 +603,9 @@ Power grid and IR drop
 ----------------------
 
 M1 and M2 carry the rails, M5 and M6 the lower straps, M7 sparse straps between signal tracks, and M8 and M9 a dense
-mesh for the bumps. The SRAM power pins (M4) join M5 straps over each macro.
+mesh for the bumps. The SRAM power pins (M4) join M5 straps over each macro. The core's straps stop 1 um from each
+macro, half the placement halo, so that the rails of the first row beside the bank row have a stack to M5 under each
+strap of their net, as every other row does.
 
 The package bumps are 50 um apart in a checkerboard of VDD and VSS, anchored at (25, 25) um from the die's lower-left
 corner, each with a 25 um pad. On the die of 211.9 x 134.2 um their centres lie at x = 25, 75, 125 and 175 um and y =
