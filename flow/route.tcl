@@ -7,8 +7,9 @@ set_layers
 set_dont_use $dont_use_cells
 
 # DETAILED ROUTE
-# The router scales with threads, and its result repeats only at a fixed count
-set_thread_count 12
+# The router scales with threads, and its result repeats only at a fixed count. It runs alone on this 15-core host,
+# so it takes 14 (12 up to R27).
+set_thread_count 14
 # Signal layers come from set_routing_layers, M2 to M7; pins on M1 are reached by the router's access vias.
 # ROUTE_END_ITER stops the router after that pass, for trials (0 is the initial pass alone). Left empty, the
 # router runs its search-and-repair to the end. Any violations left are written to the report below.
