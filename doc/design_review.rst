@@ -321,7 +321,8 @@ for the causes of the open sign-off items. Each finding below names the run that
        sinks, the port-skew items of sign-off's clocks check pass, clock slew up to 235.3 ps at TT (380 pins over
        60 ps); R25: clk skew 322 ps, port skew 68.1 ps against 55.6 ps at SS (372 of 3,101 port registers), clock
        slew 363.3 ps at TT (92 pins) on a leaf net of 13 registers over 85 um; R27: clk skew 374 ps, port skew
-       42.0 ps (passes), clock slew 350.5 ps at TT (160 pins, worst at the header ingress's core registers)
+       42.0 ps (passes), clock slew 350.5 ps at TT (160 pins, worst at the header ingress's core registers); the tree
+       stage now buffers clock nets over 60 um (bc86063, 56 buffers in R28), not yet routed
    * - C-3
      - The router's initial pass left 38,170 violations in R10 with no global-route overflow, 10,518 of them
        end-of-line keep-outs on M2, so pin access and not capacity limits it. Hits gather at the M5 strap via
@@ -346,7 +347,9 @@ for the causes of the open sign-off items. Each finding below names the run that
        shorts, drc passes on 62 of 308 windows); R25, a clean build of ae06440, ended with no violation after 21
        passes in 3 hours 24 minutes, and R27 after 16 passes in 2 hours 54 minutes, with routing, lvs and drc
        passing on both; the router's time stays open; with the wider strap pitch the static drop on VDD is 2.49%
-       against 2.4% in R24 and 3.73% in R27 (estimates), worst in the cell row just north of the bank row
+       against 2.4% in R24 and 3.73% in R27 (estimates), worst in the cell row just north of the bank row; that
+       row's VDD rail had 8 stacks to M5 against 20 to 24, and the core straps now reach it (bc86063), not yet
+       measured
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).

@@ -21,6 +21,13 @@ build folder at e895742, with the RTL of 6c436e8 and the flow of c293bd9 (later 
 verdict is SIGNOFF FAIL with 23 checks passed. The sign-off run's bench used the testbench of e895742; the
 `reset_fabric` checks of `hresetn` in a data phase came in later (6448e2a) and pass in `make bench` and CI.
 
+The flow at HEAD is no longer R27's. From causes read on R27's final layout, bc86063 correlates the signal wire
+estimate before routing with R27's extraction (1.30 times the kit's capacitance), buffers clock nets longer than
+60 um (R27's worst clock leaf ran 309 um), and makes the core straps reach the VDD rail of the first row north of
+the bank row (where R27's worst IR drop lay, on 8 stacks instead of 24); 24597cf gives the router 14 threads. R28,
+a clean build with that flow (runs/r28_estimate_leaves_straps.rst), has not reached sign-off: it was stopped in its
+router by the end of a working session. Every figure below is R27's.
+
 In R27's sign-off run these checks pass: lock, rebuilt, placement, size, structure, bench, design, crossings, equiv,
 coverage, parasitics, corners, lvs, macros, power, gatesim, routing (no violation), drc, rtl, mutants, constrained,
 sdc and exceptions. Grid and goals fail only because their pending rows had nothing left to hold: every supply pin is
@@ -100,6 +107,11 @@ in sign-off, the swap ECO, GDS and the hand-off views (R27); port skew and capac
 
 Open:
 
+- R28, the layout with the flow of bc86063 and 24597cf, is unfinished. Its tree stage ended at -152.47 ps of setup
+  on the correlated estimate, and its global route's estimate at -611.23 ps (-92.9 ns in all) against R27's
+  -462.99 ps (-138.2 ns), on R27's worst path, with 2% more cell area (63% at the tree stage). Its router converged
+  more slowly than R27's (917 violations after its eighth pass against 182) and was stopped by the end of the session. No routed, IR or clock slew
+  figure of the three changes exists yet; the next step is to finish R28 (router, final stage, views, sign-off).
 - Setup -236.44 ps at SS on R27's final layout, on logic-deep paths between the dispatch scoreboard, the pull issue
   and the header ingress; it met -91.73 ps in R24. Output setup -41.5 ps on the event outputs.
 - Hold: -52.4 ps at FF from the scoreboard's applied enables into the header ingress, whose core registers also
