@@ -66,10 +66,10 @@ shift (12 of 12 chains, 11,274 flops) and utilization with skew (62.0%; clk skew
 SS on the extracted wires). `make views-check` passes on R27's views, and `make bist-netlist` on R27's final netlist
 (zero-delay, a fault seen in all eleven macros).
 
-The RTL is that of 6c436e8, the frozen RTL of 5d539aa with the three changes after the freeze that its
-specification note records. `make ci` passed on a clean clone of 3b1e093 (5 passed, 0 failed); later commits change
-the router's thread count, which CI does not run, documents and run records. This README's figures come from R27 (build and sign-off at e895742) unless they name
-another run. Figures that rest on the SRAM models are estimates.
+The RTL is that of 6c436e8, the frozen RTL of 5d539aa with the three changes after the freeze that its specification
+note records. `make ci` passed on a clean clone of 3b1e093 (5 passed, 0 failed); later commits change the router's
+thread count, which CI does not run, documents and run records. This README's figures come from R27 (build and sign-
+off at e895742) unless they name another run. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
