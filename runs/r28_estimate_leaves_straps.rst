@@ -166,10 +166,13 @@ R27's at 12 threads:
    * - 8
      - 917 (04:02)
      - 182
+   * - 9 and 10
+     - 834 (04:10), 532
+     - 141, 42
 
-From the third pass on, R28 carries three to five times R27's count. The run was stopped in its ninth pass by the
-end of the working session, so no routed figure exists. The snapshots of passes 0 to 8 and the databases up to the
-global route stay in the run's build folder.
+From the third pass on, R28 carries two to thirteen times R27's count, the gap widening. The run was stopped in its
+eleventh pass by the end of the working session, so no routed figure exists. The snapshots of passes 0 to 10 and the
+databases up to the global route stay in the run's build folder.
 
 Open
 ----

@@ -110,7 +110,7 @@ Open:
 - R28, the layout with the flow of bc86063 and 24597cf, is unfinished. Its tree stage ended at -152.47 ps of setup
   on the correlated estimate, and its global route's estimate at -611.23 ps (-92.9 ns in all) against R27's
   -462.99 ps (-138.2 ns), on R27's worst path, with 2% more cell area (63% at the tree stage). Its router converged
-  more slowly than R27's (917 violations after its eighth pass against 182) and was stopped by the end of the session. No routed, IR or clock slew
+  more slowly than R27's (532 violations after its tenth pass against 42) and was stopped by the end of the session. No routed, IR or clock slew
   figure of the three changes exists yet; the next step is to finish R28 (router, final stage, views, sign-off).
 - Setup -236.44 ps at SS on R27's final layout, on logic-deep paths between the dispatch scoreboard, the pull issue
   and the header ingress; it met -91.73 ps in R24. Output setup -41.5 ps on the event outputs.
