@@ -2,7 +2,15 @@ source [file dirname [info script]]/common.tcl
 # DETAILED ROUTE, FILL AND ANTENNA CHECK
 # Starts from the global route of flow/groute.tcl, whose guides the database holds.
 set ::clock_tree_built 1
-load_stage $pnr_dir/4_1_groute.odb
+# The environment variable ROUTE_RESUME, when set, names a pass snapshot of an earlier run of this stage instead
+# (route_passes/drt_iterN.odb, copied out of the build first, since this stage empties that folder), for a run
+# that the host stopped. The snapshot holds that run's guides and wires. It is not in the content stamps, and the
+# result differs from that of an uninterrupted run, so a run record names the snapshot it started from.
+if {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) ne ""} {
+  load_stage [file normalize $::env(ROUTE_RESUME)]
+} else {
+  load_stage $pnr_dir/4_1_groute.odb
+}
 set_layers
 set_dont_use $dont_use_cells
 
@@ -20,7 +28,7 @@ if {$::env(ROUTE_END_ITER) ne ""} {
 # The router writes the database after each pass into route_passes/ (drt_iterN.odb, N the pass), so that a run
 # stopped before its end leaves a routed database. By the router's source, a later detailed_route on such a
 # database keeps the wires of routed nets in its first three passes (incremental rip-up) and then repairs the
-# violations; no run has resumed from one yet.
+# violations.
 set drc_report [file normalize $pnr_dir/reports/4_route_drc.rpt]
 set pass_dir $pnr_dir/route_passes
 file delete -force $pass_dir
