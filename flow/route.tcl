@@ -6,8 +6,13 @@ set ::clock_tree_built 1
 # (route_passes/drt_iterN.odb, copied out of the build first, since this stage empties that folder), for a run
 # that the host stopped. The snapshot holds that run's guides and wires. It is not in the content stamps, and the
 # result differs from that of an uninterrupted run, so a run record names the snapshot it started from.
+# The router then takes the access points stored in the snapshot, which its wires were routed to
+# (-no_pin_access). With its own pin access run again, a resumed R28 stopped in its third pass on a pin without
+# an access point (DRT-1231).
+set pin_access {}
 if {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) ne ""} {
   load_stage [file normalize $::env(ROUTE_RESUME)]
+  set pin_access -no_pin_access
 } else {
   load_stage $pnr_dir/4_1_groute.odb
 }
@@ -39,6 +44,7 @@ set_debug_level DRT snapshot 1
 detailed_route \
   -output_drc $drc_report \
   {*}$route_limit \
+  {*}$pin_access \
   -verbose 1
 set_debug_level DRT snapshot 0
 cd $work_dir
