@@ -171,8 +171,22 @@ R27's at 12 threads:
      - 141, 42
 
 From the third pass on, R28 carries two to thirteen times R27's count, the gap widening. The run was stopped in its
-eleventh pass by the end of the working session, so no routed figure exists. The snapshots of passes 0 to 10 and the
-databases up to the global route stay in the run's build folder.
+eleventh pass by the end of the working session. The snapshots of passes 0 to 10 and the databases up to the global
+route stayed in the run's build folder.
+
+Router, resumed from the tenth pass
+-----------------------------------
+
+The route stage was started again on the same build folder, from a new checkout whose content stamps matched every
+input of the earlier stages, with ``ROUTE_RESUME`` naming a copy of the pass-10 snapshot (532 violations). The
+first attempt, at cc63600 (04:59), ran the router's pin access again (no pin without an access point by its count).
+Its first pass, which keeps the wires of routed nets, took 22 minutes and ended at 2,212 violations with
+971,201 um of wire; the second changed nothing (2,212, 25 minutes). Three minutes into the third pass, the first to
+rip up nets with violations, the router stopped with DRT-1231 (``u_event_ring.g_head[2].head_word[26]_reg/SE``
+has no access point).
+
+The second attempt, at 7e878e7 (06:30), passes ``-no_pin_access``, so that the router takes the access points
+stored in the snapshot, to which its wires were routed.
 
 Open
 ----
