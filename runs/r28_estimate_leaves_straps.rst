@@ -186,7 +186,13 @@ rip up nets with violations, the router stopped with DRT-1231 (``u_event_ring.g_
 has no access point).
 
 The second attempt, at 7e878e7 (06:30), passes ``-no_pin_access``, so that the router takes the access points
-stored in the snapshot, to which its wires were routed.
+stored in the snapshot, to which its wires were routed. It repeated the first attempt count for count (910, 1,375,
+1,940 and 2,212 within the first pass, 2,212 after the second) and stopped with the same DRT-1231 as soon as the
+third pass began. A scratch session read the snapshot: that pin has its stored access point on M1, inside its pin,
+and its net (``net29170``, a scan-enable net of 71 pins) is routed.
+
+The third attempt, at 690ef24 (07:25), starts from a copy of the snapshot that ``flow/route_resume.py`` wrote
+without the wires of ``net29170``, so that the router routes that net again in its first pass.
 
 Open
 ----
