@@ -192,7 +192,43 @@ third pass began. A scratch session read the snapshot: that pin has its stored a
 and its net (``net29170``, a scan-enable net of 71 pins) is routed.
 
 The third attempt, at 690ef24 (07:25), starts from a copy of the snapshot that ``flow/route_resume.py`` wrote
-without the wires of ``net29170``, so that the router routes that net again in its first pass.
+without the wires of ``net29170``. Its first pass routed that net again and ended at 2,226 violations, its second
+at 2,212. Its third pass ran to 70% with 2,212 and then stopped with DRT-1231 on another pin of the event ring's
+head registers, ``u_event_ring.g_head[3].head_word[52]_reg/D`` (net ``_16410_``, two pins, routed, stored access
+point on M2). Both pins belong to SDFHx1 LVT flops near x = 20 um, at y = 103.7 and 122.3 um.
+
+.. list-table:: Resumed router attempts from the pass-10 snapshot
+   :header-rows: 1
+
+   * - attempt
+     - start
+     - pin access
+     - wires removed
+     - passes 0, 1 and 2
+   * - 1 (cc63600)
+     - 04:59
+     - run again
+     - none
+     - 2,212 (22 min), 2,212 (25 min), DRT-1231 on ``g_head[2].head_word[26]_reg/SE`` at 20%
+   * - 2 (7e878e7)
+     - 06:30
+     - stored
+     - none
+     - 2,212, 2,212, the same DRT-1231 at once
+   * - 3 (690ef24)
+     - 07:25
+     - stored
+     - ``net29170``
+     - 2,226, 2,212, DRT-1231 on ``g_head[3].head_word[52]_reg/D`` at 70%
+   * - 4 (690ef24)
+     - 08:18
+     - stored
+     - ``net29170`` and ``_16410_``
+     - see below
+
+Each attempt spends about 47 minutes in its first two passes, which keep the routed wires and changed no count
+after the first, before the third pass rips up nets with violations. The count after the first pass, 2,212, is
+four times the 532 that the stopped run reported after its tenth pass, on the same wires.
 
 Open
 ----
