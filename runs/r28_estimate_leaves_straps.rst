@@ -227,8 +227,11 @@ point on M2). Both pins belong to SDFHx1 LVT flops near x = 20 um, at y = 103.7 
      - see below
 
 Each attempt spends about 47 minutes in its first two passes, which keep the routed wires and changed no count
-after the first, before the third pass rips up nets with violations. The count after the first pass, 2,212, is
-four times the 532 that the stopped run reported after its tenth pass, on the same wires.
+after the first, before the third pass rips up nets with violations. After the first pass the wire is
+971,201 um, as after the stopped run's tenth pass, and the router's table of violations is that pass's table
+except for metal spacing: 532 on M1 (none before) and 1,167 on M2 (16 before). So 1,680 of the 2,212 come from
+reading the snapshot back, not from its wires; the cause of these and of the two pins without access point was
+not found.
 
 Open
 ----
