@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 # that the host stopped. The snapshot holds that run's guides and wires. It is not in the content stamps, and the
 # result differs from that of an uninterrupted run, so a run record names the snapshot it started from.
 # The router then takes the access points stored in the snapshot, which its wires were routed to
-# (-no_pin_access). With its own pin access run again, a resumed R28 stopped in its third pass on a pin without
-# an access point (DRT-1231).
+# (-no_pin_access). Four resumed R28 routers, two of them with nets removed by flow/route_resume.py, each stopped
+# at the start of the third pass with DRT-1231 on a pin of a routed net, so this has not yet finished a run.
 set pin_access {}
 if {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) ne ""} {
   load_stage [file normalize $::env(ROUTE_RESUME)]

@@ -224,19 +224,25 @@ point on M2). Both pins belong to SDFHx1 LVT flops near x = 20 um, at y = 103.7 
      - 08:18
      - stored
      - ``net29170`` and ``_16410_``
-     - see below
+     - 2,226, 2,212, DRT-1231 on ``g_core[0].u_core_port.control_stage[54]_reg/SE`` at 70%
 
 Each attempt spends about 47 minutes in its first two passes, which keep the routed wires and changed no count
 after the first, before the third pass rips up nets with violations. After the first pass the wire is
 971,201 um, as after the stopped run's tenth pass, and the router's table of violations is that pass's table
 except for metal spacing: 532 on M1 (none before) and 1,167 on M2 (16 before). So 1,680 of the 2,212 come from
-reading the snapshot back, not from its wires; the cause of these and of the two pins without access point was
+reading the snapshot back, not from its wires; the cause of these and of the pins without access point was
 not found.
+
+The fourth attempt stopped like the third, on a third pin, this time in core 0's port
+(``g_core[0].u_core_port.control_stage[54]_reg/SE``), at 09:15. Each attempt costs about 55 minutes before its
+third pass can fail, and each removed net moved the stop to another pin, so a resumed router is not a way to
+finish R28. R28 needs its route stage again from its global route, uninterrupted: about four hours at its first
+run's pace, then about 70 minutes to the end of sign-off.
 
 Open
 ----
 
-Whether the three changes pay is not known until R28 is routed and signed off: the routed setup against R27's
+Whether the three changes pay is not known until R28 is routed (from its global route, in one run) and signed off: the routed setup against R27's
 -297.06 ps, the clock slew at TT against 350.5 ps, the IR drop on VDD against 3.73%, and the hold at FF against
 -52.4 ps. Against them so far: 2% more cell area at the tree stage, a later tree (mean register arrival 566.7 ps
 against 498.7 ps; the 56 buffers on long clock nets are the likely cause, not yet traced), 96 ps of clock skew
