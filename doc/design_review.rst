@@ -349,7 +349,9 @@ for the causes of the open sign-off items. Each finding below names the run that
        passing on both; the router's time stays open; with the wider strap pitch the static drop on VDD is 2.49%
        against 2.4% in R24 and 3.73% in R27 (estimates), worst in the cell row just north of the bank row; that
        row's VDD rail had 8 stacks to M5 against 20 to 24, and the core straps now reach it (bc86063), not yet
-       measured
+       measured; R28's router was stopped after ten passes (532 violations against R27's 42), and four starts of
+       the route stage from that pass's snapshot each stopped in the router's third pass with DRT-1231 on a pin of
+       a routed net (R28 record)
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).

@@ -25,8 +25,10 @@ The flow at HEAD is no longer R27's. From causes read on R27's final layout, bc8
 estimate before routing with R27's extraction (1.30 times the kit's capacitance), buffers clock nets longer than
 60 um (R27's worst clock leaf ran 309 um), and makes the core straps reach the VDD rail of the first row north of
 the bank row (where R27's worst IR drop lay, on 8 stacks instead of 24); 24597cf gives the router 14 threads. R28,
-a clean build with that flow (runs/r28_estimate_leaves_straps.rst), has not reached sign-off: it was stopped in its
-router by the end of a working session. Every figure below is R27's.
+a clean build with that flow (runs/r28_estimate_leaves_straps.rst), has not reached sign-off: its router was
+stopped after ten passes by the end of a working session, and four starts of the route stage from that pass's
+snapshot (`ROUTE_RESUME` in `flow/route.tcl`) each stopped in the router's third pass with DRT-1231. Every figure
+below is R27's.
 
 In R27's sign-off run these checks pass: lock, rebuilt, placement, size, structure, bench, design, crossings, equiv,
 coverage, parasitics, corners, lvs, macros, power, gatesim, routing (no violation), drc, rtl, mutants, constrained,
@@ -67,8 +69,8 @@ SS on the extracted wires). `make views-check` passes on R27's views, and `make 
 (zero-delay, a fault seen in all eleven macros).
 
 The RTL is that of 6c436e8, the frozen RTL of 5d539aa with the three changes after the freeze that its specification
-note records. `make ci` passed on a clean clone of 3b1e093 (5 passed, 0 failed); later commits change the router's
-thread count, which CI does not run, documents and run records. This README's figures come from R27 (build and sign-
+note records. `make ci` passed on a clean clone of 0d468c5 (5 passed, 0 failed); later commits change the route stage's
+comments, which CI does not run, documents and run records. This README's figures come from R27 (build and sign-
 off at e895742) unless they name another run. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
@@ -110,8 +112,13 @@ Open:
 - R28, the layout with the flow of bc86063 and 24597cf, is unfinished. Its tree stage ended at -152.47 ps of setup
   on the correlated estimate, and its global route's estimate at -611.23 ps (-92.9 ns in all) against R27's
   -462.99 ps (-138.2 ns), on R27's worst path, with 2% more cell area (63% at the tree stage). Its router converged
-  more slowly than R27's (532 violations after its tenth pass against 42) and was stopped by the end of the session. No routed, IR or clock slew
-  figure of the three changes exists yet; the next step is to finish R28 (router, final stage, views, sign-off).
+  more slowly than R27's (532 violations after its tenth pass against 42) and was stopped by the end of a session.
+  Started again from the tenth pass's snapshot, the router read the wires back with 1,680 more metal-spacing
+  violations on M1 and M2 (2,212 in all), spent about 47 minutes in two passes that keep the wires, and then
+  stopped with DRT-1231 (a pin without access point) on a routed net; removing the wires of the named nets with
+  `flow/route_resume.py` moved the stop to another pin twice. No routed, IR or clock slew figure of the three
+  changes exists yet. The next step is R28's route stage from its global route in one run (about four hours), then
+  the final stage, views and sign-off (about 70 minutes).
 - Setup -236.44 ps at SS on R27's final layout, on logic-deep paths between the dispatch scoreboard, the pull issue
   and the header ingress; it met -91.73 ps in R24. Output setup -41.5 ps on the event outputs.
 - Hold: -52.4 ps at FF from the scoreboard's applied enables into the header ingress, whose core registers also
@@ -126,7 +133,9 @@ Open:
   R09 and R24, so the chain runs with the stage off (`ECO_CELLS=0`). A probe that removed the wires of only 20 nets
   and changed no cell counted 571 at that point. With the new cells in, the first pass ended at 3,252,556
   violations with connectivity breaks on 8,186 nets that the ECO left as routed, whose wires and guides cover their
-  pins on the database before the router (R25 record). The cause is not yet known.
+  pins on the database before the router (R25 record). The cause is not yet known. R28's resumed router, which
+  also reads routed wires back, found metal-spacing violations on M1 and M2 that the run before it did not count
+  and pins without access point on routed nets; whether the two share a cause has not been tested.
 - The router's time: 2 hours 54 minutes in R27 against the goal of about two.
 - `make power-table` has not been run on R27, so the power table of the integration notes is R24's.
 - Mutant 95 (the status sink's acknowledge inverted) survives. It only delays the status capture by one `hclk`
