@@ -237,7 +237,8 @@ The fourth attempt stopped like the third, on a third pin, this time in core 0's
 (``g_core[0].u_core_port.control_stage[54]_reg/SE``), at 09:15. Each attempt costs about 55 minutes before its
 third pass can fail, and each removed net moved the stop to another pin, so a resumed router is not a way to
 finish R28. R28 needs its route stage again from its global route, uninterrupted: about four hours at its first
-run's pace, then about 70 minutes to the end of sign-off.
+run's pace, then about 70 minutes to the end of sign-off. A fifth attempt, with the three nets removed, was
+stopped in its first minute to free the host for the scratch session below.
 
 Open
 ----
