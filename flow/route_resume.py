@@ -1,19 +1,34 @@
 # ROUTER RESUME: NETS TO ROUTE AGAIN
-# Run as: openroad -python -exit flow/route_resume.py SNAPSHOT OUTPUT PIN...
-# Copies a pass snapshot of the route stage (route_passes/drt_iterN.odb) to OUTPUT with the wires of the nets on
-# the named pins (instance/pin, as the router prints them) removed, so that a resumed route stage (ROUTE_RESUME in
-# flow/route.tcl) routes those nets again. A resumed router that keeps the routed wires can stop with DRT-1231 on a
-# pin of a net that it did not change (R28); the nets of such pins are given here. Stops on a pin that is not found.
+# Run as: openroad -python -exit flow/route_resume.py SNAPSHOT OUTPUT [--drop-ndr] [PIN...]
+# Copies a pass snapshot of the route stage (route_passes/drt_iterN.odb) to OUTPUT for a resumed route stage
+# (ROUTE_RESUME in flow/route.tcl).
+# --drop-ndr takes the non-default rules (the tree's double spacing) off every net. A router that reads routed
+# wires back applies such a rule to the whole of a net's wire, also to the pin ends that were routed with the
+# default rule, and so counted 1,688 metal-spacing violations on M1 and M2 that the router before it did not (R28).
+# The wires stay as routed; they keep at least the default spacing.
+# Each PIN (instance/pin, as the router prints them) has the wires of its net removed, so that the resumed router
+# routes that net again: a resumed router stopped with DRT-1231 on pins of routed nets (R28). Stops on a pin that
+# is not found.
 import sys
 
 import odb
 
-if len(sys.argv) < 4:
-    sys.exit("route_resume: usage: route_resume.py SNAPSHOT OUTPUT PIN...")
-snapshot, output, pins = sys.argv[1], sys.argv[2], sys.argv[3:]
+args = sys.argv[1:]
+if len(args) < 3:
+    sys.exit("route_resume: usage: route_resume.py SNAPSHOT OUTPUT [--drop-ndr] [PIN...]")
+snapshot, output = args[0], args[1]
+drop_ndr = "--drop-ndr" in args[2:]
+pins = [arg for arg in args[2:] if arg != "--drop-ndr"]
 db = odb.dbDatabase.create()
 odb.read_db(db, snapshot)
 block = db.getChip().getBlock()
+if drop_ndr:
+    dropped = 0
+    for net in block.getNets():
+        if net.getNonDefaultRule() is not None:
+            net.setNonDefaultRule(None)
+            dropped += 1
+    print(f"route_resume: non-default rule taken off {dropped} nets")
 for pin in pins:
     inst_name, _, term_name = pin.rpartition("/")
     inst = block.findInst(inst_name)
