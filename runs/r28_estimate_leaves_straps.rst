@@ -240,6 +240,23 @@ finish R28. R28 needs its route stage again from its global route, uninterrupted
 run's pace, then about 70 minutes to the end of sign-off. A fifth attempt, with the three nets removed, was
 stopped in its first minute to free the host for the scratch session below.
 
+What the read-back router counts
+--------------------------------
+
+A scratch session (09:17 to 09:40, 14 threads) ran the router's first pass alone on the pass-10 snapshot with the
+stored access points and wrote its markers. Of its 2,212 markers, every metal-spacing marker on M1 (532) and 1,156
+of the 1,167 on M2 involve one of the 488 nets that carry the tree's non-default rule (double spacing): most are
+between a clock net (``clknet_0_*`` root and trunk nets and leaves) and a supply rail or a neighbouring signal.
+The other 524 markers match the stopped run's pass-10 table type for type within a few. The router routes a net
+with a non-default rule with the default rule at its pins; read back, the whole wire is checked against the
+rule's spacing. The first pin that stopped the resumed routers, ``u_event_ring.g_head[2].head_word[26]_reg/SE``,
+abuts the tree's BUFx12 root buffer of ``u_event_ring.g_head[1]``'s gate, whose net carries that rule. The other
+two pins were not looked at.
+
+``flow/route_resume.py --drop-ndr`` (66bd15d) takes the rule off every net of a copy of the snapshot; the wires
+keep their routed shapes, which hold at least the default spacing. A sixth attempt started from that copy at
+09:43.
+
 Open
 ----
 
