@@ -245,11 +245,11 @@ What the read-back router counts
 
 A scratch session (09:17 to 09:40, 14 threads) ran the router's first pass alone on the pass-10 snapshot with the
 stored access points and wrote its markers. Of its 2,212 markers, every metal-spacing marker on M1 (532) and 1,156
-of the 1,167 on M2 involve one of the 488 nets that carry the tree's non-default rule (double spacing): most are
-between a clock net (``clknet_0_*`` root and trunk nets and leaves) and a supply rail or a neighbouring signal.
-The other 524 markers match the stopped run's pass-10 table type for type within a few. The router routes a net
-with a non-default rule with the default rule at its pins; read back, the whole wire is checked against the
-rule's spacing. The first pin that stopped the resumed routers, ``u_event_ring.g_head[2].head_word[26]_reg/SE``,
+of the 1,167 on M2 involve one of the 488 nets that carry the tree's non-default rule (double spacing), 1,026 of
+them a ``clknet_0_*`` net, and 1,231 of the spacing markers on M1 and M2 lie against a supply rail. The other 524
+markers match the stopped run's pass-10 table type for type within a few. The likely reading, not checked in the
+router's source: the router routes the pin ends of such a net with the default rule, and when the wires are read
+back the whole wire is checked against the rule's spacing. The first pin that stopped the resumed routers, ``u_event_ring.g_head[2].head_word[26]_reg/SE``,
 abuts the tree's BUFx12 root buffer of ``u_event_ring.g_head[1]``'s gate, whose net carries that rule. The other
 two pins were not looked at.
 
