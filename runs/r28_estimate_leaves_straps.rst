@@ -254,8 +254,30 @@ abuts the tree's BUFx12 root buffer of ``u_event_ring.g_head[1]``'s gate, whose 
 two pins were not looked at.
 
 ``flow/route_resume.py --drop-ndr`` (66bd15d) takes the rule off every net of a copy of the snapshot; the wires
-keep their routed shapes, which hold at least the default spacing. A sixth attempt started from that copy at
-09:43.
+keep their routed shapes, which hold at least the default spacing.
+
+Router, resumed without the non-default rules
+---------------------------------------------
+
+The sixth attempt started from that copy at 09:43 (stored access points, no wires removed). Its first pass ended
+at 515 violations at 09:51, against the stopped run's 532 after its tenth pass, and its passes then took about two
+minutes each, against about 24 minutes for a pass that kept the wires with the rules on. No pin lacked an access
+point. Its counts after each pass, with the time its snapshot was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+   * - 0 to 2
+     - 515, 515, 515 (09:51, 09:57, 09:58)
+   * - 3 to 5
+     - 476, 424, 391 (10:00, 10:03, 10:05)
+   * - 6 to 8
+     - 350, 339, 309 (10:06, 10:08, 10:11)
+
+The clock nets that this router rips up and routes again are routed without the tree's double spacing; sign-off
+does not check that rule.
 
 Open
 ----
