@@ -351,7 +351,8 @@ for the causes of the open sign-off items. Each finding below names the run that
        row's VDD rail had 8 stacks to M5 against 20 to 24, and the core straps now reach it (bc86063), not yet
        measured; R28's router was stopped after ten passes (532 violations against R27's 42), and four starts of
        the route stage from that pass's snapshot each stopped in the router's third pass with DRT-1231 on a pin of
-       a routed net (R28 record)
+       a routed net; read back, every net with the tree's double-spacing rule carried spacing violations, and with
+       the rule taken off the snapshot the router converged at about two minutes a pass (R28 record)
    * - C-4
      - ``core_req_valid`` and ``hdr_tvalid`` reached their port-facing clock gates' enables through three cells
        while the gates' clock pins sit about 155 ps early (setup -110.2 ps in R10).

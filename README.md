@@ -26,9 +26,10 @@ estimate before routing with R27's extraction (1.30 times the kit's capacitance)
 60 um (R27's worst clock leaf ran 309 um), and makes the core straps reach the VDD rail of the first row north of
 the bank row (where R27's worst IR drop lay, on 8 stacks instead of 24); 24597cf gives the router 14 threads. R28,
 a clean build with that flow (runs/r28_estimate_leaves_straps.rst), has not reached sign-off: its router was
-stopped after ten passes by the end of a working session, and four starts of the route stage from that pass's
-snapshot (`ROUTE_RESUME` in `flow/route.tcl`) each stopped in the router's third pass with DRT-1231. Every figure
-below is R27's.
+stopped after ten passes by the end of a working session. Started again from that pass's snapshot (`ROUTE_RESUME`
+in `flow/route.tcl`), the router read the tree's double-spacing rule over whole clock wires and stopped with
+DRT-1231; with the rule taken off the snapshot (`flow/route_resume.py --drop-ndr`) it converges, and it was still
+routing when this session ended. Every figure below is R27's.
 
 In R27's sign-off run these checks pass: lock, rebuilt, placement, size, structure, bench, design, crossings, equiv,
 coverage, parasitics, corners, lvs, macros, power, gatesim, routing (no violation), drc, rtl, mutants, constrained,
@@ -113,12 +114,13 @@ Open:
   on the correlated estimate, and its global route's estimate at -611.23 ps (-92.9 ns in all) against R27's
   -462.99 ps (-138.2 ns), on R27's worst path, with 2% more cell area (63% at the tree stage). Its router converged
   more slowly than R27's (532 violations after its tenth pass against 42) and was stopped by the end of a session.
-  Started again from the tenth pass's snapshot, the router read the wires back with 1,680 more metal-spacing
-  violations on M1 and M2 (2,212 in all), spent about 47 minutes in two passes that keep the wires, and then
-  stopped with DRT-1231 (a pin without access point) on a routed net; removing the wires of the named nets with
-  `flow/route_resume.py` moved the stop to another pin twice. No routed, IR or clock slew figure of the three
-  changes exists yet. The next step is R28's route stage from its global route in one run (about four hours), then
-  the final stage, views and sign-off (about 70 minutes).
+  Started again from the tenth pass's snapshot, the router counted 1,688 more metal-spacing violations on M1 and
+  M2, all on nets with the tree's double-spacing rule, spent about 24 minutes in each pass that keeps the wires,
+  and stopped four times with DRT-1231 (a pin without access point) at the start of its third pass. With that rule
+  taken off the snapshot, the sixth start counted 515 after its first pass and about two minutes a pass after
+  that, and had 309 left after its eighth pass when the session ended. No routed, IR or clock slew figure of the
+  three changes exists yet. The next step is to copy the latest snapshot out of `build/pnr/route_passes/`, run
+  `make signoff SIGNOFF_FLAGS=--record` with `ROUTE_RESUME` naming the copy, and record the result.
 - Setup -236.44 ps at SS on R27's final layout, on logic-deep paths between the dispatch scoreboard, the pull issue
   and the header ingress; it met -91.73 ps in R24. Output setup -41.5 ps on the event outputs.
 - Hold: -52.4 ps at FF from the scoreboard's applied enables into the header ingress, whose core registers also
@@ -134,8 +136,9 @@ Open:
   and changed no cell counted 571 at that point. With the new cells in, the first pass ended at 3,252,556
   violations with connectivity breaks on 8,186 nets that the ECO left as routed, whose wires and guides cover their
   pins on the database before the router (R25 record). The cause is not yet known. R28's resumed router, which
-  also reads routed wires back, found metal-spacing violations on M1 and M2 that the run before it did not count
-  and pins without access point on routed nets; whether the two share a cause has not been tested.
+  also reads routed wires back, counted spacing violations on every net with the tree's double-spacing rule and
+  found pins without access point until that rule was taken off; whether the ECO's router meets the same has not
+  been tested.
 - The router's time: 2 hours 54 minutes in R27 against the goal of about two.
 - `make power-table` has not been run on R27, so the power table of the integration notes is R24's.
 - Mutant 95 (the status sink's acknowledge inverted) survives. It only delays the status capture by one `hclk`
