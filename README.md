@@ -70,8 +70,8 @@ SS on the extracted wires). `make views-check` passes on R27's views, and `make 
 (zero-delay, a fault seen in all eleven macros).
 
 The RTL is that of 6c436e8, the frozen RTL of 5d539aa with the three changes after the freeze that its specification
-note records. `make ci` passed on a clean clone of 0d468c5 (5 passed, 0 failed); later commits change the route stage's
-comments, which CI does not run, documents and run records. This README's figures come from R27 (build and sign-
+note records. `make ci` passed on a clean clone of 66bd15d (5 passed, 0 failed); later commits change documents and run
+records only. This README's figures come from R27 (build and sign-
 off at e895742) unless they name another run. Figures that rest on the SRAM models are estimates.
 
 | target | specification | measured | run |
