@@ -235,10 +235,10 @@ not found.
 
 The fourth attempt stopped like the third, on a third pin, this time in core 0's port
 (``g_core[0].u_core_port.control_stage[54]_reg/SE``), at 09:15. Each attempt costs about 55 minutes before its
-third pass can fail, and each removed net moved the stop to another pin, so a resumed router is not a way to
-finish R28. R28 needs its route stage again from its global route, uninterrupted: about four hours at its first
-run's pace, then about 70 minutes to the end of sign-off. A fifth attempt, with the three nets removed, was
-stopped in its first minute to free the host for the scratch session below.
+third pass can fail, and each removed net moved the stop to another pin, so removing nets does not finish R28;
+the other way was its route stage again from its global route, about four hours at its first run's pace. A
+fifth attempt, with the three nets removed, was stopped in its first minute to free the host for the scratch
+session below.
 
 What the read-back router counts
 --------------------------------
@@ -249,9 +249,9 @@ of the 1,167 on M2 involve one of the 488 nets that carry the tree's non-default
 them a ``clknet_0_*`` net, and 1,231 of the spacing markers on M1 and M2 lie against a supply rail. The other 524
 markers match the stopped run's pass-10 table type for type within a few. The likely reading, not checked in the
 router's source: the router routes the pin ends of such a net with the default rule, and when the wires are read
-back the whole wire is checked against the rule's spacing. The first pin that stopped the resumed routers, ``u_event_ring.g_head[2].head_word[26]_reg/SE``,
-abuts the tree's BUFx12 root buffer of ``u_event_ring.g_head[1]``'s gate, whose net carries that rule. The other
-two pins were not looked at.
+back the whole wire is checked against the rule's spacing. The first pin that stopped the resumed routers,
+``u_event_ring.g_head[2].head_word[26]_reg/SE``, abuts the tree's BUFx12 root buffer of
+``u_event_ring.g_head[1]``'s gate, whose net carries that rule. The other two pins were not looked at.
 
 ``flow/route_resume.py --drop-ndr`` (66bd15d) takes the rule off every net of a copy of the snapshot; the wires
 keep their routed shapes, which hold at least the default spacing.
@@ -282,7 +282,7 @@ does not check that rule.
 Open
 ----
 
-Whether the three changes pay is not known until R28 is routed (from its global route, in one run) and signed off: the routed setup against R27's
+Whether the three changes pay is not known until R28 is routed and signed off: the routed setup against R27's
 -297.06 ps, the clock slew at TT against 350.5 ps, the IR drop on VDD against 3.73%, and the hold at FF against
 -52.4 ps. Against them so far: 2% more cell area at the tree stage, a later tree (mean register arrival 566.7 ps
 against 498.7 ps; the 56 buffers on long clock nets are the likely cause, not yet traced), 96 ps of clock skew
