@@ -275,9 +275,13 @@ point. Its counts after each pass, with the time its snapshot was written:
      - 476, 424, 391 (10:00, 10:03, 10:05)
    * - 6 to 8
      - 350, 339, 309 (10:06, 10:08, 10:11)
+   * - 9 to 13
+     - 271, 191, 184, 169, 104 (10:15, 10:23 for pass 11, 10:29, 10:35)
 
-The clock nets that this router rips up and routes again are routed without the tree's double spacing; sign-off
-does not check that rule.
+From the ninth pass on, passes took four to six minutes. The run was in its fifteenth pass when the working session
+ended; a copy of the pass-13 snapshot was kept outside the build folder for the next start. The clock nets that
+this router rips up and routes again are routed without the tree's double spacing; sign-off does not check that
+rule.
 
 Open
 ----

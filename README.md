@@ -118,7 +118,7 @@ Open:
   M2, all on nets with the tree's double-spacing rule, spent about 24 minutes in each pass that keeps the wires,
   and stopped four times with DRT-1231 (a pin without access point) at the start of its third pass. With that rule
   taken off the snapshot, the sixth start counted 515 after its first pass and about two minutes a pass after
-  that, and had 309 left after its eighth pass when the session ended. No routed, IR or clock slew figure of the
+  that, and had 104 left after its thirteenth pass when the session ended. No routed, IR or clock slew figure of the
   three changes exists yet. The next step is to copy the latest snapshot out of `build/pnr/route_passes/`, run
   `make signoff SIGNOFF_FLAGS=--record` with `ROUTE_RESUME` naming the copy, and record the result.
 - Setup -236.44 ps at SS on R27's final layout, on logic-deep paths between the dispatch scoreboard, the pull issue
