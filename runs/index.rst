@@ -268,7 +268,7 @@ fast corner for hold, in ps. Figures that rest on the SRAM models are estimates.
      - bc86063, router threads of 24597cf, clean build folder
      - synthesis to global route; the router to its tenth pass (532 violations), stopped with the session; resumed
        from that pass's snapshot, four times stopped with DRT-1231, then without the tree's non-default rules
-       to 104 violations after thirteen more passes, stopped with the next session
+       to 104 violations after thirteen more passes, stopped by the end of the session
      - -152.47 (tree stage, correlated estimate); -611.23 on the global route's estimate
      - -10,131 (tree stage)
      - -30.45 (FF, tree stage)
