@@ -29,7 +29,7 @@ a clean build with that flow (runs/r28_estimate_leaves_straps.rst), has not reac
 stopped after ten passes by the end of a working session. Started again from that pass's snapshot (`ROUTE_RESUME`
 in `flow/route.tcl`), the router read the tree's double-spacing rule over whole clock wires and stopped with
 DRT-1231; with the rule taken off the snapshot (`flow/route_resume.py --drop-ndr`) it converges, and it was still
-routing when this session ended. Every figure below is R27's.
+routing when the working session ended. Every figure below is R27's.
 
 In R27's sign-off run these checks pass: lock, rebuilt, placement, size, structure, bench, design, crossings, equiv,
 coverage, parasitics, corners, lvs, macros, power, gatesim, routing (no violation), drc, rtl, mutants, constrained,
